@@ -41,6 +41,8 @@ DEC_IN_cts       := $(DEC_STAMPS)/place.hash flow/common/clock.tcl flow/wdb_dec/
 DEC_IN_route     := $(DEC_STAMPS)/cts.hash
 DEC_IN_final     := $(DEC_STAMPS)/route.hash
 DEC_IN_abstract  := $(DEC_STAMPS)/final.hash flow/wdb_dec/views.tcl constraints/wdb_dec
+DEC_IN_eco       := $(DEC_STAMPS)/final.hash flow/wdb_dec/eco.tcl
+DEC_IN_eco_abstract := $(DEC_STAMPS)/eco.hash flow/wdb_dec/views.tcl constraints/wdb_dec
 
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on new content and never on a new date alone.
@@ -53,6 +55,8 @@ $(DEC_STAMPS)/cts.hash:       $(DEC_STAMPS)/place.hash
 $(DEC_STAMPS)/route.hash:     $(DEC_STAMPS)/cts.hash
 $(DEC_STAMPS)/final.hash:     $(DEC_STAMPS)/route.hash
 $(DEC_STAMPS)/abstract.hash:  $(DEC_STAMPS)/final.hash
+$(DEC_STAMPS)/eco.hash:       $(DEC_STAMPS)/final.hash
+$(DEC_STAMPS)/eco_abstract.hash: $(DEC_STAMPS)/eco.hash
 
 $(DEC_STAMPS)/synth.done: $(DEC_STAMPS)/synth.hash
 	$(DEC_ORFS) clean_synth
@@ -80,6 +84,12 @@ $(DEC_STAMPS)/final.done: $(DEC_STAMPS)/final.hash $(DEC_STAMPS)/route.done
 	$(DEC_ORFS) do-finish
 	touch $@
 
+# The flow's finish step writes no GDS: stream it from the final DEF with the
+# platform's layer map (SRAM layouts merged in).
+$(DEC_STAMPS)/gds.done: $(DEC_STAMPS)/final.done
+	$(DEC_ORFS) do-gds
+	touch $@
+
 # The abstract and each corner's timing model are written in sessions of
 # their own (views.tcl). The flow's corners are slow and fast; sign-off also
 # times the top at the typical corner, whose libraries are named here.
@@ -92,8 +102,31 @@ $(DEC_STAMPS)/abstract.done: $(DEC_STAMPS)/abstract.hash $(DEC_STAMPS)/final.don
 	done
 	touch $@
 
-.PHONY: dec-synth dec-floorplan dec-place dec-cts dec-route dec-final dec-abstract
-dec-synth dec-floorplan dec-place dec-cts dec-route dec-final dec-abstract: dec-%: $(DEC_STAMPS)/%.done
+# Closing ECO on the routed database (eco.tcl), in a flow variant of its own.
+# The flow's final report then extracts it, writes the final netlist and
+# SPEF, and the GDS is streamed again.
+DEC_ECO_RESULTS := $(DEC_BUILD)/results/asap7/wdb_dec/eco
+DEC_ROUTE_DRC   := $(DEC_BUILD)/reports/asap7/wdb_dec/base/5_route_drc.rpt
+
+$(DEC_STAMPS)/eco.done: $(DEC_STAMPS)/eco.hash $(DEC_STAMPS)/gds.done
+	rm -rf $(DEC_ECO_RESULTS)
+	mkdir -p $(DEC_ECO_RESULTS)
+	cp $(DEC_RESULTS)/6_final.odb $(DEC_ECO_RESULTS)/6_0_eco_in.odb
+	cp $(DEC_RESULTS)/6_final.sdc $(DEC_ECO_RESULTS)/6_0_eco_in.sdc
+	$(DEC_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/wdb_dec/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  DEC_ECO_SPEF=$(DEC_RESULTS)/6_final.spef DEC_ECO_DRC=$(DEC_ROUTE_DRC)
+	$(DEC_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+$(DEC_STAMPS)/eco_abstract.done: $(DEC_STAMPS)/eco_abstract.hash $(DEC_STAMPS)/eco.done
+	for view in lef slow typical fast; do \
+	  $(DEC_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/wdb_dec/views.tcl RUN_LOG_NAME_STEM=7_views_$$view \
+	    DEC_VIEW=$$view $$([ $$view = lef ] || echo CORNERS=$$view) $(DEC_TYPICAL_LIBS); \
+	done
+	touch $@
+
+.PHONY: dec-synth dec-floorplan dec-place dec-cts dec-route dec-final dec-gds dec-abstract dec-eco dec-eco_abstract
+dec-synth dec-floorplan dec-place dec-cts dec-route dec-final dec-gds dec-abstract dec-eco dec-eco_abstract: dec-%: $(DEC_STAMPS)/%.done
 
 # Timing, area and congestion summary of a stage's database
 .PHONY: dec-report
@@ -131,3 +164,28 @@ dec-early: dec-place
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# =============================================================================
+# Sign-off of both levels
+# =============================================================================
+# Builds every level to GDS, the partition's closing ECO included, then runs
+# the sign-off command at each level and the project's own checks. Every
+# step runs; the target fails if any of them failed.
+SIGNOFF_STEPS := signoff-dec signoff-wdb own-checks-dec own-checks-wdb flat-timing \
+                 scan-sim-dec scan-sim-wdb xsim-reset xsim-power clamp-proof
+
+.PHONY: signoff signoff-build signoff-dec signoff-wdb
+signoff-build: dec-eco_abstract wdb-gds
+
+signoff-dec:
+	signoff run signoff/wdb_dec.toml -j $(NUM_CORES) --record
+
+signoff-wdb:
+	signoff run signoff/wdb.toml -j $(NUM_CORES) --record
+
+signoff: signoff-build
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

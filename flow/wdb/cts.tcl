@@ -9,7 +9,7 @@ sram_clock_attach $::sram_clock_pins
 # repair
 set ::clock_tree_built 1
 read_sdc $::env(WDB_SDC_FILE)
-estimate_parasitics -placement
+partition_clock_attach $::partition_clock_pins clk $::env(WDB_DEC_SLOW_LIB) BUFx12_ASAP7_75t_L
 
 repair_timing_helper
 detailed_placement

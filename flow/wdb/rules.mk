@@ -30,11 +30,14 @@ DEC_VIEW_DIR  := $(DEC_RESULTS)
 DEC_VIEWS_ON  := $(DEC_STAMPS)/abstract.done
 endif
 # Expanded when a stage runs, once the views it depends on are built. The top's
-# synthesis may run before them and reads only the ports.
+# synthesis may run before them and reads only the ports. The top is laid out
+# against the views of the routed partition, before its closing ECO, which
+# moves no pin; sign-off times it with the views written after the ECO, and
+# the GDS merges the partition's layout after the ECO.
 WDB_DEC_LEF    = $(or $(wildcard $(DEC_VIEW_DIR)/wdb_dec.lef),$(DEC_PLAN_LEF))
 WDB_DEC_SLOW   = $(wildcard $(DEC_VIEW_DIR)/wdb_dec_slow.lib)
 WDB_DEC_FAST   = $(wildcard $(DEC_VIEW_DIR)/wdb_dec_fast.lib)
-WDB_DEC_GDS    = $(wildcard $(DEC_RESULTS)/6_final.gds)
+WDB_DEC_GDS    = $(wildcard $(DEC_ECO_RESULTS)/6_final.gds)
 
 $(DEC_EARLY)/views.done: $(DEC_STAMPS)/cts.done flow/wdb_dec/views.tcl
 	for view in lef slow typical fast; do \
@@ -72,7 +75,7 @@ WDB_IN_floorplan  = $(WDB_STAMPS)/synth.hash $(WDB_DEC_LEF) $(WDB_DEC_SLOW) $(WD
 WDB_IN_place     := $(WDB_STAMPS)/floorplan.hash flow/wdb/place.tcl flow/wdb/scan_stitch.tcl \
                     flow/wdb/detail_place.tcl flow/wdb/supplies.tcl
 WDB_IN_cts       := $(WDB_STAMPS)/place.hash flow/common/clock.tcl flow/wdb/pre_cts.tcl \
-                    flow/wdb/cts.tcl
+                    flow/wdb/partition_clock.tcl flow/wdb/cts.tcl
 WDB_IN_route     := $(WDB_STAMPS)/cts.hash
 WDB_IN_final      = $(WDB_STAMPS)/route.hash flow/wdb/final.tcl $(WDB_DEC_GDS)
 
@@ -80,7 +83,7 @@ $(WDB_STAMPS)/%.hash: FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $(WDB_IN_$*)
 
 $(WDB_STAMPS)/floorplan.hash: $(DEC_VIEWS_ON)
-$(WDB_STAMPS)/final.hash:     $(DEC_STAMPS)/final.done
+$(WDB_STAMPS)/final.hash:     $(DEC_STAMPS)/eco.done
 $(WDB_STAMPS)/floorplan.hash: $(WDB_STAMPS)/synth.hash
 $(WDB_STAMPS)/place.hash:     $(WDB_STAMPS)/floorplan.hash
 $(WDB_STAMPS)/cts.hash:       $(WDB_STAMPS)/place.hash
@@ -112,8 +115,13 @@ $(WDB_STAMPS)/final.done: $(WDB_STAMPS)/final.hash $(WDB_STAMPS)/route.done
 	$(WDB_ORFS) do-finish
 	touch $@
 
-.PHONY: wdb-synth wdb-floorplan wdb-place wdb-cts wdb-route wdb-final
-wdb-synth wdb-floorplan wdb-place wdb-cts wdb-route wdb-final: wdb-%: $(WDB_STAMPS)/%.done
+# GDS streamed from the final DEF, with the partition's and the SRAMs' layouts
+$(WDB_STAMPS)/gds.done: $(WDB_STAMPS)/final.done
+	$(WDB_ORFS) do-gds
+	touch $@
+
+.PHONY: wdb-synth wdb-floorplan wdb-place wdb-cts wdb-route wdb-final wdb-gds
+wdb-synth wdb-floorplan wdb-place wdb-cts wdb-route wdb-final wdb-gds: wdb-%: $(WDB_STAMPS)/%.done
 
 # =============================================================================
 # Bump sources for sign-off

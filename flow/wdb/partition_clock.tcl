@@ -1,0 +1,205 @@
+# =============================================================================
+# partition_clock.tcl  Partition clock pins against the built tree
+# =============================================================================
+# The tree builder put the partitions on its macro tree with the top's 295
+# clock gates and delayed the gates to match the partitions' internal
+# insertion, which left the top's registers 840 to 1,130 ps from the port. The
+# partitions' clock pins now leave the clock net before the tree is built.
+# Afterwards each pin gets a buffer on the ungated tree net whose arrival,
+# plus the insertion delay that the partition's timing model gives, comes
+# nearest the mean latency of the top's registers.
+
+proc partition_clock_detach {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    if {[string match fakeram* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "partition_clock: [$inst getName] has no clock net"
+    }
+    lappend pins [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  if {[llength $pins] == 0} {
+    error "partition_clock: no partition found"
+  }
+  puts "partition_clock: [llength $pins] partition clock pins off the tree"
+  return $pins
+}
+
+# Mean of the partition's earliest and latest internal insertion (rise, ps)
+# from its slow timing model
+proc partition_insertion {lib_file} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value($kind)]} {
+      error "partition_clock: no ${kind}_clock_tree_path rise in $lib_file"
+    }
+  }
+  return [expr {($value(min) + $value(max)) / 2.0}]
+}
+
+# Late rise arrival (ps) at a pin
+proc clock_pin_arrival {pin} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    error "partition_clock: no clock arrival at $pin"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# Tree nets below a clock net: {net gated} pairs, walked down through
+# buffers and clock gates
+proc clock_tree_nets {root} {
+  set nets {}
+  set queue [list [list $root 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net gated
+    set queue [lrange $queue 1 end]
+    lappend nets [list $net $gated]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        set next $gated
+      } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set next 1
+      } else {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [list [$out getNet] $next]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Parasitics from placement, and arrivals searched
+proc clock_timing_update {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# Buffers evenly spaced on the way from a tap's driver to a pin
+proc clock_chain_build {block master name tap driver pin count} {
+  lassign [[$driver getInst] getLocation] x0 y0
+  set box [$pin getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set chain {}
+  set input $tap
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set inst [odb::dbInst_create $block $master "${name}_clock_$index"]
+    $inst setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block "${name}_clock_$index"]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    lappend chain $inst
+    set input $output
+  }
+  $pin connect $input
+  return $chain
+}
+
+proc clock_chain_remove {chain pin} {
+  $pin disconnect
+  foreach inst $chain {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+proc partition_clock_attach {pins port lib_file buffer} {
+  set block [ord::get_db_block]
+  set insertion [partition_insertion $lib_file]
+  clock_timing_update
+
+  # Mean latency of the top's flops on this clock
+  set tree [clock_tree_nets [[$block findBTerm $port] getNet]]
+  set sum 0.0
+  set count 0
+  set taps {}
+  foreach entry $tree {
+    lassign $entry net gated
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set sum [expr {$sum + [clock_pin_arrival [$inst getName]/CLK]}]
+        incr count
+      }
+    }
+    set driver [net_driver $net]
+    if {!$gated && $driver ne "NULL"} {
+      lappend taps [list $net $driver]
+    }
+  }
+  if {$count == 0} {
+    error "partition_clock: no flop below port $port"
+  }
+  set mean [expr {$sum / $count}]
+  set target [expr {$mean - $insertion}]
+  puts [format "partition_clock: %d flops at %.1f ps mean, partition insertion %.1f ps, pin target %.1f ps" \
+          $count $mean $insertion $target]
+
+  set master [[ord::get_db] findMaster $buffer]
+  foreach entry $pins {
+    lassign $entry name
+    set iterm [[$block findInst $name] findITerm clk]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Tap nets ranked by the estimated arrival at the pin: the tap's own
+    # arrival and a buffer stage every 60 um on the way (45 ps each in the
+    # first trial)
+    set ranked {}
+    foreach tap $taps {
+      lassign $tap net driver
+      set arrival [clock_pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      lassign [[$driver getInst] getLocation] bx by
+      set um [expr {(abs($bx - $px) + abs($by - $py)) / 1000.0}]
+      set estimate [expr {$arrival + 45.0 * (1 + int($um / 60.0))}]
+      lappend ranked [list [expr {abs($estimate - $target)}] $net $driver $um]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+
+    # The first few are built and the nearest to the target kept
+    set best {}
+    foreach candidate [lrange $ranked 0 7] {
+      lassign $candidate - net driver um
+      set chain [clock_chain_build $block $master $name $net $driver $iterm [expr {1 + int($um / 60.0)}]]
+      clock_timing_update
+      set arrival [clock_pin_arrival $name/clk]
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $arrival $net $driver [llength $chain]]
+      }
+      clock_chain_remove $chain $iterm
+    }
+    lassign $best arrival net driver count
+    clock_chain_build $block $master $name $net $driver $iterm $count
+    puts [format "partition_clock: %s clk from %s through %d buffers, %.1f ps (target %.1f)" \
+            $name [$net getName] $count $arrival $target]
+  }
+  clock_timing_update
+}

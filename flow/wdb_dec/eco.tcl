@@ -1,0 +1,87 @@
+# =============================================================================
+# eco.tcl  Decode partition closing ECO on the routed database
+# =============================================================================
+# Sign-off of the routed partition found slews over the limit, a setup miss
+# of a few ps on a lane's pointer loop and two M4 spacing markers that the
+# router left beside the lane table SRAMs. This round repairs them on the
+# final database with its extracted parasitics and reroutes only the nets
+# that changed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(DEC_ECO_SPEF)
+}
+
+proc report_state {label} {
+  puts "\n== $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -violators -format end
+}
+report_state "before the ECO"
+
+# Cells as they stand, to find what the repairs change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repairs against the extracted parasitics, with margin for the slew limit
+# and hold kept
+repair_design -slew_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+check_placement -verbose
+
+# Nets on new, resized or moved cells lose their wires
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+
+# So do the nets of the router's own remaining markers
+set report [open $::env(DEC_ECO_DRC)]
+foreach line [split [read $report] "\n"] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco.tcl: net $name of the router's report not found"
+    }
+    dict set nets $name $net
+  }
+}
+close $report
+
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco.tcl: [dict size $nets] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 -droute_end_iter 20
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
