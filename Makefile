@@ -104,7 +104,9 @@ $(DEC_STAMPS)/abstract.done: $(DEC_STAMPS)/abstract.hash $(DEC_STAMPS)/final.don
 
 # Closing ECO on the routed database (eco.tcl), in a flow variant of its own.
 # The flow's final report then extracts it, writes the final netlist and
-# SPEF, and the GDS is streamed again.
+# SPEF, and the GDS is streamed again. Its detailed routing has not yet
+# converged in the time of a run, so the hand-off and sign-off still take the
+# partition's final database without it.
 DEC_ECO_RESULTS := $(DEC_BUILD)/results/asap7/wdb_dec/eco
 DEC_ROUTE_DRC   := $(DEC_BUILD)/reports/asap7/wdb_dec/base/5_route_drc.rpt
 
@@ -168,14 +170,14 @@ ci:
 # =============================================================================
 # Sign-off of both levels
 # =============================================================================
-# Builds every level to GDS, the partition's closing ECO included, then runs
+# Builds every level to GDS, then runs
 # the sign-off command at each level and the project's own checks. Every
 # step runs; the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-dec signoff-wdb own-checks-dec own-checks-wdb flat-timing \
                  scan-sim-dec scan-sim-wdb xsim-reset xsim-power clamp-proof
 
 .PHONY: signoff signoff-build signoff-dec signoff-wdb
-signoff-build: dec-eco_abstract wdb-gds
+signoff-build: dec-abstract wdb-gds
 
 signoff-dec:
 	signoff run signoff/wdb_dec.toml -j $(NUM_CORES) --record

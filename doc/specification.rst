@@ -507,6 +507,17 @@ next table.
 At the top the sinks are the top's own. Flat timing (section 11.2) adds the
 partitions' sinks and reports the latency of each partition against the top.
 
+At both levels the tree builder builds the tree over the flops and clock
+gates, with the SRAM clock pins held off it, and each SRAM then joins the
+leaf net nearest its pin. At the top the partitions' clock pins are held off
+too. Each then gets a chain of buffers, one every 60 um, from the ungated
+tree net whose arrival plus the partition's insertion delay comes nearest
+the mean latency of the top's flops. The partition's insertion delay is the
+mean of the minimum and maximum clock tree path in its slow timing model.
+Left to the tree builder, the partitions shared its macro tree with the
+top's clock gates, which it delayed to match them, and the top's flops came
+840 to 1,130 ps from the port.
+
 9 Test
 ======
 

@@ -13,7 +13,7 @@ CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 # =============================================================================
 # The final databases by default. An empty SPEF makes the clock check
 # estimate parasitics from placement, for a database before routing.
-CHECKS_DEC_FINAL ?= build/wdb_dec/results/asap7/wdb_dec/eco
+CHECKS_DEC_FINAL ?= build/wdb_dec/results/asap7/wdb_dec/base
 CHECKS_WDB_FINAL ?= build/wdb/results/asap7/wdb/base
 
 CHECKS_DEC_DB   ?= $(CHECKS_DEC_FINAL)/6_final.odb
@@ -104,7 +104,7 @@ flat-timing-selftest:
 
 # Netlists and SPEF estimated from placement, for flat timing before routing:
 #   make flat-views flat-timing FLAT_TOP_NETLIST=build/checks/views/wdb.v ...
-VIEWS_DEC_DB ?= build/wdb_dec/results/asap7/wdb_dec/base/4_cts.odb
+VIEWS_DEC_DB ?= $(CHECKS_DEC_FINAL)/4_cts.odb
 VIEWS_WDB_DB ?= $(CHECKS_WDB_FINAL)/4_cts.odb
 flat-views:
 	mkdir -p $(CHECKS_OUT)/views

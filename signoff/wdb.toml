@@ -10,13 +10,12 @@ synth = "build/wdb/results/asap7/wdb/base/1_2_yosys.v"
 odb   = "build/wdb/results/asap7/wdb/base/6_final.odb"
 gds   = "build/wdb/results/asap7/wdb/base/6_final.gds"
 
-# The partition's views, written by its flow from its database after the
-# closing ECO. CI's
+# The partition's views, written by its flow from its final database. CI's
 # early check of the top's netlist sets dec_views to a folder with the
 # abstract drawn from the partition's floorplan, before the partition is
 # routed.
 [vars]
-dec_views = "build/wdb_dec/results/asap7/wdb_dec/eco"
+dec_views = "build/wdb_dec/results/asap7/wdb_dec/base"
 
 [[macro]]
 name = "wdb_dec"

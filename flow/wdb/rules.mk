@@ -30,14 +30,11 @@ DEC_VIEW_DIR  := $(DEC_RESULTS)
 DEC_VIEWS_ON  := $(DEC_STAMPS)/abstract.done
 endif
 # Expanded when a stage runs, once the views it depends on are built. The top's
-# synthesis may run before them and reads only the ports. The top is laid out
-# against the views of the routed partition, before its closing ECO, which
-# moves no pin; sign-off times it with the views written after the ECO, and
-# the GDS merges the partition's layout after the ECO.
+# synthesis may run before them and reads only the ports.
 WDB_DEC_LEF    = $(or $(wildcard $(DEC_VIEW_DIR)/wdb_dec.lef),$(DEC_PLAN_LEF))
 WDB_DEC_SLOW   = $(wildcard $(DEC_VIEW_DIR)/wdb_dec_slow.lib)
 WDB_DEC_FAST   = $(wildcard $(DEC_VIEW_DIR)/wdb_dec_fast.lib)
-WDB_DEC_GDS    = $(wildcard $(DEC_ECO_RESULTS)/6_final.gds)
+WDB_DEC_GDS    = $(wildcard $(DEC_RESULTS)/6_final.gds)
 
 $(DEC_EARLY)/views.done: $(DEC_STAMPS)/cts.done flow/wdb_dec/views.tcl
 	for view in lef slow typical fast; do \
@@ -83,7 +80,7 @@ $(WDB_STAMPS)/%.hash: FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $(WDB_IN_$*)
 
 $(WDB_STAMPS)/floorplan.hash: $(DEC_VIEWS_ON)
-$(WDB_STAMPS)/final.hash:     $(DEC_STAMPS)/eco.done
+$(WDB_STAMPS)/final.hash:     $(DEC_STAMPS)/gds.done
 $(WDB_STAMPS)/floorplan.hash: $(WDB_STAMPS)/synth.hash
 $(WDB_STAMPS)/place.hash:     $(WDB_STAMPS)/floorplan.hash
 $(WDB_STAMPS)/cts.hash:       $(WDB_STAMPS)/place.hash

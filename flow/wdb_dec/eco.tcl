@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+
 
 # Repairs against the extracted parasitics, with margin for the slew limit
 # and hold kept
@@ -76,8 +76,46 @@ foreach net [dict values $nets] {
 }
 puts "eco.tcl: [dict size $nets] nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 -droute_end_iter 20
+# Incremental global routing kept rerouting nets through the partition's
+# full gcells for over an hour on 1,679 changed nets. A plain global route
+# draws guides for the nets without wires only, in seconds.
+global_route -congestion_iterations 30 -verbose
+
+# The router can stop on a pin of an untouched net that has lost its access
+# points (DRT-1231). That net's wires go as well, and it is routed again.
+proc eco_detailed_route {block} {
+  set log $::env(LOG_DIR)/6_0_eco_route.log
+  for {set round 1} {$round <= 6} {incr round} {
+    set command [list detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+                   -verbose 1 -droute_end_iter 20]
+    if {![catch {tee -file $log $command} message]} {
+      return
+    }
+    if {$message ne "DRT-1231"} {
+      error $message
+    }
+    set channel [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {[llength $pins] == 0} {
+      error "eco.tcl: DRT-1231 without a pin in $log"
+    }
+    foreach {- pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco.tcl: instance of $pin not found"
+      }
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco.tcl: round $round, [$net getName] routed again for $pin"
+    }
+    global_route -congestion_iterations 30 -verbose
+  }
+  error "eco.tcl: detailed routing still stops after 6 rounds"
+}
+eco_detailed_route $block
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -58,8 +58,8 @@ lanes per partition give them, so the block keeps four lanes and is larger
 than the 111,000 cells first estimated. The top's own size is 28,007 cells
 against a check of 30,000 (`wdb_size_2`).
 
-The RTL is not frozen: the top's clock tree and the detailed routing of both
-levels may still call for changes.
+The RTL is frozen at commit `33fef78` (RTL and testbench). From here on, an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Tools
 
@@ -73,8 +73,10 @@ and Python 3.
 | Command | Does |
 |---|---|
 | `make ci` | The landing checks (this is the test command) |
-| `make dec-synth` ... `dec-cts`, `dec-route`, `dec-final`, `dec-abstract` | Partition flow stages; the last writes its abstract and its timing model at each corner |
-| `make wdb-synth` ... `wdb-cts`, `wdb-route`, `wdb-final` | Top flow stages, on the partition's final views (`WDB_VIEWS=early` for views from its clock-tree database) |
+| `make dec-synth` ... `dec-cts`, `dec-route`, `dec-final`, `dec-gds`, `dec-abstract` | Partition flow stages; `dec-abstract` writes its abstract and its timing model at each corner |
+| `make dec-eco`, `dec-eco_abstract` | Partition closing ECO on the routed database, then its final views |
+| `make wdb-synth` ... `wdb-cts`, `wdb-route`, `wdb-final`, `wdb-gds` | Top flow stages, laid out on the partition's routed views (`WDB_VIEWS=early` for views from its clock-tree database) |
+| `make signoff` | Both levels to GDS, then `signoff run` at each level and every own check; fails if any step fails |
 | `make check-plan` | Placed partition against its floorplan and scan targets |
 | `make scan-sim-dec`, `scan-sim-wdb` | Scan shift simulation of every chain |
 | `make xsim-reset`, `xsim-power`, `clamp-proof` | Four-state Icarus runs and the clamp proof on the netlists |
