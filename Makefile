@@ -191,3 +191,15 @@ signoff: signoff-build
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# =============================================================================
+# Layout pictures
+# =============================================================================
+# The flow's final routing image of each level, reduced for the run records
+.PHONY: layout-pictures
+layout-pictures:
+	mkdir -p build/pictures
+	convert $(DEC_BUILD)/reports/asap7/wdb_dec/base/final_routing.webp.png \
+	  -resize 300x -strip -colors 64 build/pictures/wdb_dec_routing.png
+	convert $(WDB_BUILD)/reports/asap7/wdb/base/final_routing.webp.png \
+	  -resize 400x -strip -colors 64 build/pictures/wdb_routing.png
