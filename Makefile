@@ -171,8 +171,9 @@ ci:
 # Sign-off of both levels
 # =============================================================================
 # Builds every level to GDS, then runs
-# the sign-off command at each level and the project's own checks. Every
-# step runs; the target fails if any of them failed.
+# the sign-off command at each level and the project's own checks, the
+# four-state runs and the clamp proof on the final netlists. Every step runs;
+# the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-dec signoff-wdb own-checks-dec own-checks-wdb flat-timing \
                  scan-sim-dec scan-sim-wdb xsim-reset xsim-power clamp-proof
 
@@ -188,7 +189,8 @@ signoff-wdb:
 signoff: signoff-build
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step XSIM_NETLIST=$(WDB_RESULTS)/6_final.v \
+	    XSIM_DEC_NETLIST=$(DEC_RESULTS)/6_final.v || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 

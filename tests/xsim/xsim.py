@@ -84,12 +84,39 @@ def leaf_directions(kit, partition_module=None):
     return directions
 
 
-def verilog_path(path):
-    """A flat instance path as a Verilog hierarchical name."""
-    parts = []
-    for part in path.split("/"):
-        parts.append(part if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", part) else f"\\{part} ")
-    return ".".join(parts)
+INSTANCE_NAMES = {}
+
+
+def instance_names(modules, module):
+    key = (id(modules), module)
+    if key not in INSTANCE_NAMES:
+        INSTANCE_NAMES[key] = {inst.name: inst.master for inst in modules[module].instances}
+    return INSTANCE_NAMES[key]
+
+
+def verilog_path(path, modules, root):
+    """A flat instance path as a Verilog hierarchical name.
+
+    A flat netlist's instance names hold the hierarchy's slashes themselves,
+    so each step takes the longest run of path parts that names an instance
+    of the module it stands in.
+    """
+    parts = path.split("/")
+    module = root
+    names = []
+    start = 0
+    while start < len(parts):
+        instances = instance_names(modules, module) if module else {}
+        for end in range(len(parts), start, -1):
+            name = "/".join(parts[start:end])
+            if name in instances:
+                break
+        else:
+            raise RunError(f"no instance {path} below {root}")
+        names.append(name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} ")
+        module = instances[name] if instances[name] in modules else None
+        start = end
+    return ".".join(names)
 
 
 def top_probes(design):
@@ -152,6 +179,12 @@ def master_memories(design):
 
 
 def write_probes(out, design, dec_modules):
+    def top_path(path):
+        return verilog_path(path, design.modules, "wdb")
+
+    def dec_path(path):
+        return verilog_path(path, dec_modules, "wdb_dec")
+
     flops = top_probes(design)
     partitions, outputs = partition_outputs(design)
     clamps = clamp_cells(design, partitions, outputs)
@@ -166,7 +199,7 @@ def write_probes(out, design, dec_modules):
     for name in flops:
         pins = design.leaf_ports(design.leaves[name])
         output = [pin for pin, (kind, _) in pins.items() if kind == "output"][0]
-        refs.append(f"dut.{verilog_path(name)}.{output}")
+        refs.append(f"dut.{top_path(name)}.{output}")
     labels = [name.replace("\\", "") for name in flops]
     lines.append(f"localparam int TOP_FLOPS = {len(flops)};")
     lines.append("function automatic logic [TOP_FLOPS-1:0] top_unknown();")
@@ -193,7 +226,7 @@ def write_probes(out, design, dec_modules):
         lines.append(f"task automatic partition_outputs_{action}();")
         for inst in partitions:
             for port, width in outputs:
-                ref = f"dut.{verilog_path(inst)}.{port}"
+                ref = f"dut.{top_path(inst)}.{port}"
                 if action == "force":
                     size = 1 if width is None else abs(width[0] - width[1]) + 1
                     lines.append(f"  force {ref} = {{{size}{{1'bx}}}};")
@@ -207,7 +240,7 @@ def write_probes(out, design, dec_modules):
     lines.append("  int count;")
     lines.append("  count = 0;")
     for cell, pin, value in clamps:
-        ref = f"dut.{verilog_path(cell)}.{pin}"
+        ref = f"dut.{top_path(cell)}.{pin}"
         label = cell.replace("\\", "")
         lines.append(f"  if ({ref} !== 1'b{value}) begin count++; "
                      f"if (report) $display(\"  clamp {label} output %b\", {ref}); end")
@@ -219,15 +252,15 @@ def write_probes(out, design, dec_modules):
     lines.append("task automatic partition_memories_lost();")
     for inst in partitions:
         for path, master in memories:
-            ref = f"dut.{verilog_path(inst)}.{verilog_path(path)}"
+            ref = f"dut.{top_path(inst)}.{dec_path(path)}"
             lines.append(f"  for (int a = 0; a < 256; a++) {ref}.mem[a] = 'x;")
             lines.append(f"  {ref}.rd_out = 'x;")
     lines.append("endtask")
 
     # Master codebook words
     lines.append("task automatic master_write(input int addr, input logic [63:0] word);")
-    lines.append(f"  if (addr < 256) dut.{verilog_path(masters[0])}.mem[addr] = word;")
-    lines.append(f"  else dut.{verilog_path(masters[1])}.mem[addr - 256] = word;")
+    lines.append(f"  if (addr < 256) dut.{top_path(masters[0])}.mem[addr] = word;")
+    lines.append(f"  else dut.{top_path(masters[1])}.mem[addr - 256] = word;")
     lines.append("endtask")
     out.write_text("\n".join(lines) + "\n")
     return len(flops), bits * len(partitions), len(memories) * len(partitions)
