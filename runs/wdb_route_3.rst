@@ -104,3 +104,44 @@ Timing
 
 Global routing found no overflow (M2 19.4%, M7 0.6% of the derated
 resources, 1,014,001 um of wire).
+
+Detailed routing
+================
+
+Detailed routing ran 55 passes in 2 h 55 min on 8 threads (peak 26.6 GB)::
+
+    passes 0-4:   23763  4919  3857  454  218
+    passes 5-16:  198 ... 189, stuck on M5 beside the die-edge port pins
+    passes 17-30: 223  201  193  48  47  47  24  24  16  16  4  4  4  4
+    passes 31-54: 2
+
+From pass 5 to 16, 196 of the 198 markers were M5 spacing, short and
+end-of-line markers between the edge port pins (``col_data`` on the south
+edge, ``in_tdata`` on the north) and the VDD and VSS M5 straps, which run to
+the core edge at a 5.4 um pitch; the pins sit every fourth or sixth M5 track
+whatever the straps. The router's later passes cleared them. Two M4 spacing
+markers remain, each between the first read-data pin's wire of an ingress
+SRAM and the neighbouring master codebook SRAM::
+
+    violation type: Metal Spacing
+        srcs: inst:u_cbstore/u_master0/u_macro net:u_ingress/sram_rdata\[0\]
+        bbox = (232.4160, 50.0640) - (232.4400, 50.1120) on Layer M4
+    violation type: Metal Spacing
+        srcs: inst:u_cbstore/u_master1/u_macro net:u_ingress/sram_rdata\[128\]
+        bbox = (265.8320, 50.0640) - (265.8560, 50.1120) on Layer M4
+
+The partition's router left the same kind of marker beside its lane tables
+(``wdb_dec_route_2``): a wire to an SRAM's edge pin passing a neighbouring
+SRAM's obstruction.
+
+Final stage
+===========
+
+The first sign-off run on the final netlist stopped in Yosys::
+
+    ERROR: Cannot add cell `\u_dec0_clock_0' because a signal with the same name was already created
+
+The partition clock chains named each buffer and the net it drives alike.
+The final stage (``flow/wdb/final.tcl``) now renames the 11 buffers with a
+``_buffer`` suffix before the netlist is written, and the final stage and
+GDS ran again; the layout is unchanged.
