@@ -27,4 +27,5 @@ wdb_dec_route_2,wdb_dec,route,2.6,0.0,8.7,0,28,9332,,2d50dcd,upper and lower lan
 wdb_route_2,wdb,groute,0.03,0.0,10.0,0,,,,c3f2d07,SRAMs on the M4 track pitch; clamp buffers open to repair; -50.7 ps after the tree with 4696 hold buffers; detailed routing running with no DRT-0255
 wdb_dec_signoff_1,wdb_dec,signoff,-2.6,-2.6,5.6,0,2,,,77aea9e,first whole sign-off run of the routed partition (route 2); 208 slew pins over 0.32 ns; IR 0.87% VDD and 1.02% VSS at most 0.3%; 2 M4 spacing markers; the other checks passed or failed only on pending rows no longer needed; DRC on 41 of 204 windows
 wdb_dec_eco_1,wdb_dec,eco,,,,,11262,,,77aea9e,closing ECO: 37 slew buffers, 1 resize, 79 hold buffers; incremental global route stopped after 75 min; plain global route then DRT-1231 twice; first detailed pass left 11262 violations over the whole die; stopped
-wdb_route_3,wdb,groute,-30.7,-57.2,10.0,0,,,,77aea9e,final partition views; partition clock pins on buffer chains after the tree; top flops 647 ps mean (was 932); 3336 hold buffers after the tree; WNS at col_valid[15]
+wdb_route_3,wdb,route,-30.7,-57.2,10.0,0,2,,44031,77aea9e,final partition views; partition clock pins on buffer chains after the tree; top flops 647 ps mean (was 932); 3336 hold buffers after the tree; WNS and hold at global route (col_valid[15]); 55 DRT passes in 2h55 leave 2 M4 markers beside the band SRAMs; GDS streamed
+wdb_signoff_1,wdb,signoff,-107.4,-3181,-21.0,0,2,,44031,3660385,whole top sign-off: IR 0.76/1.22/0.87% pass from the bump map; LVS and DRC (360 of 1800 windows) pass; misses: ingress inputs setup, in_tready, hold into u_dec3 at FF, 426 slew pins, port skew 194 ps, LEF VT obstructions, reset synchronizer copies

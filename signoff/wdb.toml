@@ -83,6 +83,36 @@ model = ["tb/models/fakeram_256x64.v"]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# The register port takes byte addresses of 32-bit registers
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte address of 32-bit registers; bits 1 and 0 are ignored, as the interface specification's register port table states"
+
+# Crossings, as the specification's section on clocks, resets and modes gives
+# them. Shift mode holds both resets inactive, so the reset entries are
+# functional only.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.x_req", "u_cdc.ack"]
+reason = "register port request into clk and acknowledge back into cfg_clk, two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.x_addr", "u_regs.x_wdata", "u_regs.x_we", "u_cdc.x_rdata"]
+reason = "address, write data and read data held stable under the request and acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_good"]
+reason = "regulator power-good, asynchronous to clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func", "off"]
+reason = "asynchronous resets, asserted directly and released through reset synchronizers"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

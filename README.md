@@ -8,46 +8,59 @@ columns under per-column credits. It is built in SystemVerilog for ASAP7 at
 the switched rail VDD_DEC, and the top (`wdb`), with the power sequencer, is on
 the always-on rail VDD.
 
-![Placed decode partition](runs/wdb_dec_place_5.png)
+![Routed top](runs/wdb_route_3.png)
 
-The picture shows one decode partition after placement (run `wdb_dec_place_5`):
-lane table SRAMs on the west and east edges, staging banks at the south edge,
-standard cells in blue and the M6 bands kept for the top's buses hatched in
-orange.
+The picture shows the routed top (run `wdb_route_3`): the four decode
+partitions in a row across the north half, with the M6 bands kept for the
+top's ingress and codebook buses, and the top's logic and SRAMs in the south
+band, column ports along the south edge.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken from RTL through
-the clock tree and global routing at 1.0 GHz on their designed floorplans;
-detailed routing, GDS and the whole sign-off run are not complete at either
-level in this revision. Each known miss is listed below, in `signoff/pending`
-and in the run records under `runs/`.
+The design is **not signed off**. Both levels are routed and streamed to GDS
+by `make`, and the whole sign-off has run at each level on those databases.
+The partition's verdict is `SIGNOFF OPEN` (24 checks pass, four misses on
+the pending list); the top's run has misses in timing, slew, clock skew, one
+reset crossing and two routing markers. Each miss is listed in
+`signoff/pending` with its figure and in the run records under `runs/`.
 
-The table gives each target against the figure measured so far, with the run
-that gave it. Figures before routing use estimated parasitics. Top figures rest
-on the partition's early timing model, written from its clock-tree database,
-and are estimates.
+The table gives each target against the figure measured, with the run that
+gave it. Sign-off figures are from extracted parasitics. SRAM timing views are
+typical only, so paths through them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 symbol per lane per cycle | 1.0006 (`bench_lane_symbols_per_cycle`) | `signoff run signoff/wdb.toml --only bench`, workload run |
-| `clk`, partition | 1.0 GHz at SS, placed WNS no worse than -50 ps | +115.6 ps placed; +2.6 ps after the tree at global route | `wdb_dec_place_5`, `wdb_dec_route_2` |
-| `clk`, top | 1.0 GHz at SS, placed WNS no worse than -50 ps | +0.6 ps placed; -28.5 ps after the tree; -2.4 ps at global route | `wdb_route_1` |
-| Hold at FF | met | repaired to the 10 ps margin in the flow at both levels; not signed off | `wdb_dec_route_2`, `wdb_route_1` |
-| Global-route overflow | none | none at either level | `wdb_dec_route_2`, `wdb_route_1` |
-| Partition detailed routing | DRC clean | run 1 stalled at 959 violations beside the upper lane tables; run 2 with rebalanced lane regions in progress | `wdb_dec_route_1`, `wdb_dec_route_2` |
-| Partition size | 24,000 cells planned, size check at 48,000 | 36,194 synthesized, 40,302 after global routing | `wdb_dec_synth_2`, `wdb_dec_route_1` |
-| Top size | 15,000 cells planned, size check at 30,000 | 28,007 synthesized, buffers and ties aside | `wdb_size_2` |
-| Total placed cells | about 111,000 | about 208,000 (4 x 40,302 + 46,740 at the top) | as above |
-| SLVT share | at most 35% per level | 8.5% partition, 13.6% top | `wdb_dec_cts_2`, `wdb_route_1` |
-| Channels, partition row | at most 12 um, north half | 9.99 um widest; partitions' south edges 0.95 um above the midline | `wdb_route_1` |
-| Clock tree (own limits) | insertion 400/550 ps, skew 100 ps, local skew 50 ps | top: insertion 1,131 ps, skew 291 ps, local skew 218 ps (miss) | `wdb_route_1` |
-| Scan shift | every chain flushed, `pwr_en` high, clamps open | 4 partition chains and 21 top chains pass | `make scan-sim-dec scan-sim-wdb` on placed databases |
-| Four-state reset and power runs, clamp proof | no unknown control output; clean clamps | pass on the synthesized netlists | `make xsim-reset xsim-power clamp-proof` |
-| Mutants, top | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | `signoff run signoff/wdb.toml --only mutants` |
-| Mutants, partition | as above | 100%, 100% | `signoff run signoff/wdb_dec.toml --only mutants` |
-| Coverage | 90% lines and branches | 99.1% lines, 98.5% branches | `signoff run signoff/wdb.toml --only coverage` |
-| Static IR drop, DRC, LVS, signed-off timing | as specified | not measured yet | |
+| Throughput | 1.0 symbol per lane per cycle | 1.0006 (`bench_lane_symbols_per_cycle`) | `wdb_dec_signoff_1`, `wdb_signoff_1` |
+| `clk`, partition | 1.0 GHz at SS with OCV | setup -2.6 ps at one endpoint (miss), hold +5.6 ps | `wdb_dec_signoff_1` |
+| `clk`, top | 1.0 GHz at SS with OCV | setup -107.4 ps on 101 ingress input endpoints (miss); -7.7 ps at `in_tready` | `wdb_signoff_1` |
+| Hold at FF | met | partition met; top -21.0 ps at `scan_in[12]` into `u_dec3` (miss) | `wdb_dec_signoff_1`, `wdb_signoff_1` |
+| Slew | 0.32 ns | partition 208 pins over, worst 0.41 ns; top 426 pins over, worst 1.20 ns (miss) | as above |
+| Flat timing across the hierarchy | met | func SS setup -163.5 ps (ingress inputs), FF hold -15.9 ps into `u_dec3` | `make flat-timing`, `wdb_signoff_1` |
+| Detailed routing | DRC clean | 2 M4 spacing markers at each level, beside SRAMs | `wdb_dec_route_2`, `wdb_route_3` |
+| DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition pass; top LVS pass, DRC see `wdb_signoff_1` | as above |
+| Static IR drop | 3% at 1.25x, shared 0.3% partition, 2.1% top | partition 0.87% VDD, 1.02% VSS (miss); top 0.76% VDD, 1.22% VDD_DEC, 0.87% VSS from the bump map | `wdb_dec_signoff_1`, `wdb_signoff_1` |
+| Power | | partition 25.8 mW in the workload | `wdb_dec_signoff_1` |
+| Partition size | 24,000 cells planned, size check at 48,000 | 36,188 synthesized, 40,548 in the final database | `wdb_dec_signoff_1` |
+| Top size | 15,000 cells planned, size check at 30,000 | 28,007 synthesized, 44,031 in the final database | `wdb_size_2`, `wdb_signoff_1` |
+| Total placed cells | about 111,000 | 206,223 (4 x 40,548 + 44,031), fill, taps and SRAMs aside | as above |
+| SLVT share | at most 35% per level | 8.6% partition, 14.3% top | own checks on the final databases |
+| Utilization, partition | about 52% | 50.8% | own checks |
+| Channels, partition row | at most 12 um, north half | 9.99 um widest; partitions' south edges 0.95 um above the midline | own checks |
+| Clock tree (own limits) | insertion 400/550 ps, skew 100 ps, local skew 50 ps | partition 400.3 / 88.2 / 73.8 ps; top 697.7 (mean 504.1) / 240.8 / 186.3 ps (misses) | own checks, `wdb_route_3` |
+| Scan shift | every chain flushed, `pwr_en` high, clamps open | 21 chains of the block pass on the final databases | `make scan-sim-wdb` |
+| Clamp proof, four-state reset and power runs | one clamp per output; nothing unknown past the clamps | pass on the final netlists of both levels | `make clamp-proof xsim-reset xsim-power` |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `wdb_dec_signoff_1`, `wdb_signoff_1` |
+| Coverage | 90% lines and branches | pass at both levels | as above |
+
+Own checks, flat timing and the four-state runs were run with the settings
+that `make signoff` gives them; their figures above are from this revision's
+final databases.
+
+A closing ECO stage for the partition (`make dec-eco`) repairs its slew and
+setup misses on the routed database, but its detailed routing reworked the
+whole partition (11,262 violations after its first pass, `wdb_dec_eco_1`) and
+was stopped. It is kept out of the hand-off and sign-off path until it
+converges.
 
 The partition holds about 36,000 cells where the plan estimated 24,000. The
 four codebook slots (limits and offsets) and the two-beat bit buffer of each
@@ -66,7 +79,7 @@ RTL change needs a reason from a report, a review or a failing test.
 The project needs the machine's `signoff` command (the sign-off: only
 `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7 platform
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog
-and Python 3.
+and Python 3, and ImageMagick for the run pictures (`make layout-pictures`).
 
 ## Use
 
