@@ -141,7 +141,9 @@ flow run that covers it. Testbench runs are named by their ``+test`` argument.
      - Partition 0.3% and top 2.1%, no VDD straps on M8 and M9 over the
        partitions, VDD_DEC sites 20 um inside the partitions where the pitch
        allows, sources spread over each 16 um pad.
-     - IR runs at both levels, record of drop against strap width
+     - IR runs at both levels: top 0.76% VDD, 1.22% VDD_DEC, 0.87% VSS
+       (``wdb_signoff_1``); partition 0.87% VDD and 1.02% VSS against its
+       0.3% share, a miss (``wdb_dec_signoff_1``)
    * - B2
      - Six lanes per partition would need more than the 256-bit ingress
        carries at 12-bit codes.
@@ -174,7 +176,8 @@ flow run that covers it. Testbench runs are named by their ``+test`` argument.
      - low
      - Each SRAM counts the required figure in total. The sign-off
        configuration adds only the difference.
-     - Power and IR runs at both levels
+     - Power and IR runs at both levels (``wdb_dec_signoff_1``,
+       ``wdb_signoff_1``)
 
 4 Second reading
 ================
@@ -232,3 +235,4 @@ flow run that covers it. Testbench runs are named by their ``+test`` argument.
      - The checkerboard continues over the band, whose VDD_DEC sites land on
        VDD_DEC straps. VDD drop is analysed from the true VDD sites alone.
      - Top power grid and IR runs with the generated bump map
+       (``wdb_signoff_1``: 192 VDD_DEC, 186 VDD and 420 VSS source points)

@@ -1,4 +1,19 @@
 name,figure,value
+wdb,bench_cycles,8874
+wdb,bench_lane_symbols_per_cycle,1.0006
+wdb,cell_area_um2,7363.83
+wdb,core_area_um2,175504
+wdb,die_area_um2,176078
+wdb,excepted_endpoints,516
+wdb,exceptions,19
+wdb,hold_slack_ns,-0.021036
+wdb,max_delays_ns,3
+wdb,period_ns,1
+wdb,power_mw,128.551
+wdb,setup_slack_ns,-0.107444
+wdb,synth_cells,31260
+wdb,timed_endpoints,55730
+wdb,wire_length_um,927115
 wdb_dec,bench_cycles,8874
 wdb_dec,bench_lane_symbols_per_cycle,1.0006
 wdb_dec,cell_area_um2,6440.66

@@ -25,6 +25,16 @@ This is the run that the second review's IR case asked for: the
 checkerboard of VDD and VDD_DEC bumps continues over the band, and each
 rail stays under its 2.1% share at the top.
 
+The run ended after 60 minutes (the RTL comparison took 3,613 s)::
+
+    SIGNOFF FAIL wdb (not signed off): 9 passed; failed: gatesim, size, equiv, placement, grid,
+    antenna, power, ir, drc, lvs, corners, parasitics, record; open: rtl, structure, crossings,
+    macros, routing, slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults
+
+Every item under "failed" failed only because its pending row, written
+before layout, no longer covered a miss; those rows are removed, as is the
+record row, since this run wrote ``runs/signoff.csv``.
+
 Misses
 ======
 
@@ -50,6 +60,24 @@ come from the second-stage copy beside ``in_tready`` in the north strip,
 clocked at 698 ps where the mean is 504 ps. The hold misses into ``u_dec3``
 follow its clock pin, 88 ps later than the target that its model gives
 (``wdb_route_3``).
+
+RTL comparison
+==============
+
+::
+
+    fail outputs: 243 of 1075 outputs differ from the RTL: in_tready, pwr_en, reg_ack, col_data[0], ...
+    fail registers: 6952 of 7185 registers' next states differ from the RTL: rst_root_n, ...
+    fail resets: 3 of 7183 registers' resets and sets differ from the RTL: u_cfg_rstsync.first, ...
+    note: 696 registers of the RTL have no partner: cb_addr[14], ...
+
+The top maps its flops with an inverter on D and takes QN, so each flop holds
+the complement of its RTL register; the partition does not, and its own RTL
+comparison passes. The comparison starts both designs from matching states,
+which is the likely cause of the top's misses; no run without the map has
+tested that yet. Equivalence with the synthesized netlist, gate-level
+simulation of the bench and the four-state power run on the final netlist
+pass.
 
 Crossings and unread inputs
 ===========================

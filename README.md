@@ -21,7 +21,8 @@ The design is **not signed off**. Both levels are routed and streamed to GDS
 by `make`, and the whole sign-off has run at each level on those databases.
 The partition's verdict is `SIGNOFF OPEN` (24 checks pass, four misses on
 the pending list); the top's run has misses in timing, slew, clock skew, one
-reset crossing and two routing markers. Each miss is listed in
+reset crossing, two routing markers and its comparison with the RTL, which
+trips on flops stored inverted (`wdb_signoff_1`). Each miss is listed in
 `signoff/pending` with its figure and in the run records under `runs/`.
 
 The table gives each target against the figure measured, with the run that
