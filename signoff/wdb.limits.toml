@@ -4,9 +4,10 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size 15,000 cells. The size check allows 1.5 times this setting,
-# which is twice the plan.
-cells = 20000
+# Planned size 30,000 cells, corrected from the first estimate of 15,000
+# after synthesis (34,341 cells at the first synthesis with the standard flop
+# map). The size check allows 1.5 times this setting, which is twice the plan.
+cells = 40000
 
 # Clocks by mode
 [[timing.clock]]
@@ -57,10 +58,10 @@ load_ff = 10
 
 # Static IR drop
 # 3% at 1.25 times the workload's power is 2.4% at 1x, since static drop is
-# linear in current. The top's bump-to-pin drop on VDD_DEC takes 2.1% and the
-# partition's own drop 0.3%.
+# linear in current. The drops of the two levels add on VDD_DEC and VSS, so
+# the top takes 1.4% from its bumps and the partition 1.0% from its M6 pins.
 [limits]
-ir_drop_pct = 2.1
+ir_drop_pct = 1.4
 
 # Power at the slow corner
 [power]
@@ -75,3 +76,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_lane_symbols_per_cycle"
 min    = 1.0
+
+# Outline: four partitions of 19,000 um2 at most in a row over the south
+# band, 10 um channels
+[[goal]]
+figure = "die_area_um2"
+max    = 180000
