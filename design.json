@@ -12,6 +12,7 @@
     "rtl/wdb_lane.sv",
     "rtl/wdb_pack.sv",
     "rtl/wdb_dec.sv",
+    "rtl/wdb_inslice.sv",
     "rtl/wdb_ingress.sv",
     "rtl/wdb_split.sv",
     "rtl/wdb_mcast.sv",

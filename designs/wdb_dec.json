@@ -30,6 +30,7 @@
       "rtl/wdb_rstsync.sv",
       "rtl/wdb_clamp.sv",
       "rtl/wdb_sram_256x128.sv",
+      "rtl/wdb_inslice.sv",
       "rtl/wdb_ingress.sv",
       "rtl/wdb_split.sv",
       "rtl/wdb_mcast.sv",

@@ -54,7 +54,7 @@ edge of its clock.
    * - ``in_tready``
      - out
      - clk
-     - Ingress stream ready
+     - Ingress stream ready, from a register
    * - ``col_data[1023:0]``
      - out
      - clk
@@ -189,7 +189,16 @@ code length ``cb_addr[3:0] + 1``: limit ``cb_wdata[12:0]`` and offset
 
 A beat is accepted in a cycle with ``in_tvalid`` and ``in_tready`` both high,
 and beats are taken in order. ``in_tlast`` marks the last beat of a load and is
-only counted (``LOAD_COUNT``). The stream is a sequence of chunks. A chunk is
+only counted (``LOAD_COUNT``).
+
+The port is registered beside its pins. ``in_tready`` comes from a register,
+never depends on ``in_tvalid`` and changes only at a rising clk edge, apart
+from its fall when ``rst_n`` asserts (section 7). The block can take a beat at
+every edge. A beat accepted at edge ``n`` enters the ingress buffer at edge
+``n+1`` and, while the buffer is empty, reaches the splitter from edge
+``n+2``.
+
+The stream is a sequence of chunks. A chunk is
 one header beat followed by the number of payload beats that the header gives.
 
 The header beat has this layout. All other bits are reserved and ignored.
@@ -559,7 +568,8 @@ and the slot map empty, and reaches ON once ``pwr_good`` has been seen.
        staging, receive queues, column registers, column credits back to 4,
        descriptors, slot map, ``STATUS``, ``LOAD_COUNT``, sequencer to WAKE.
        Beats accepted before it are lost. ``in_tready`` and ``col_valid`` are
-       low from the moment it asserts until the synchronizer releases it. A
+       low from the moment it asserts until the logic behind them has left
+       reset. A
        register access waiting in the crossing is performed after it ends,
        and ``reg_ack`` does not rise for it before then. Master SRAM and lane
        table contents are kept, but the lanes' slots must be reloaded.
@@ -570,8 +580,13 @@ and the slot map empty, and reaches ON once ``pwr_good`` has been seen.
        port takes its next request once the clk side has ended the abandoned
        one. Streaming goes on.
 
-Both resets assert asynchronously and release on the second rising edge of
-their clock. Each must be held low for at least 4 cycles of its clock. In test
+Both resets assert asynchronously. ``cfg_rst_n`` is released on the second
+rising cfg_clk edge at which it is high, and ``reg_ack`` with it. For ``rst_n``,
+edge 1 is the first rising clk edge at which it is high. ``in_tready`` rises
+after edge 4, so the first beat can be taken at edge 5, and ``col_valid`` is
+no longer held low from the same edge. Both may come one edge later when
+``rst_n`` rises close to a clk edge, and in test mode they come after edge 2.
+Each reset must be held low for at least 4 cycles of its clock. In test
 mode a shorter ``rst_n`` pulse can reset the top and the partitions unequally,
 since the partitions' reset passes more register stages. The first access after each reset (a beat offered in the first
 cycle after ``rst_n`` rises, or a request raised in the first cfg_clk cycle

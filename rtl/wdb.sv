@@ -45,21 +45,23 @@ module wdb
   // ===========================================================================
   // Resets
   // ===========================================================================
-  // The clk synchronizer has a second stage for the reset tree, one for the
-  // ingress handshake on the north edge and one for each column group on the
-  // south edge, so no port enable crosses the die.
-  logic                  port_en;
+  // The clk side has a synchronizer chain for the reset tree root, one beside
+  // in_tready on the north edge and one beside each column group on the south
+  // edge. Each port gate is its chain ANDed with the reset leaf of the logic
+  // behind the port, so a port is low from the edge at which rst_n asserts
+  // and never opens before that logic leaves reset.
+  logic                  rst_sync_n;
   logic                  port_en_in;
   logic [COL_GROUPS-1:0] port_en_col;
   logic                  cfg_port_en;
 
   wdb_rstsync #(
-    .COPIES (COL_GROUPS + 2)
+    .CHAINS (COL_GROUPS + 2)
   ) u_rstsync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n ({port_en_col, port_en_in, port_en})
+    .rst_sync_n ({port_en_col, port_en_in, rst_sync_n})
   );
 
   wdb_rstsync u_cfg_rstsync (
@@ -69,27 +71,34 @@ module wdb
     .rst_sync_n (cfg_port_en)
   );
 
-  // Pipelined reset tree: one root flop, then one leaf flop per unit placed
-  // beside it, so every unit leaves reset in the same cycle. The leaves are
-  // kept apart through synthesis, which would otherwise merge them.
-  logic rst_root_n;
-  logic rst_ingress_n;
-  logic rst_split_n;
-  logic rst_mcast_n;
-  logic rst_cbstore_n;
-  logic rst_pwrseq_n;
-  logic rst_cdc_n;
+  // Pipelined reset tree: one root flop, then one leaf flop per unit or port
+  // group placed beside it, so every unit leaves reset in the same cycle. The
+  // leaves are kept apart through synthesis, which would otherwise merge them.
+  logic                  rst_root_n;
+  logic                  rst_inslice_n;
+  logic                  rst_ingress_n;
+  logic                  rst_split_n;
+  logic                  rst_mcast_n;
+  logic [COL_GROUPS-1:0] rst_col_n;
+  logic                  rst_cbstore_n;
+  logic                  rst_pwrseq_n;
+  logic                  rst_cdc_n;
 
   always_ff @(posedge clk) begin
-    rst_root_n <= port_en;
+    rst_root_n <= rst_sync_n;
   end
 
+  (* keep *) always_ff @(posedge clk) rst_inslice_n <= rst_root_n;
   (* keep *) always_ff @(posedge clk) rst_ingress_n <= rst_root_n;
   (* keep *) always_ff @(posedge clk) rst_split_n   <= rst_root_n;
   (* keep *) always_ff @(posedge clk) rst_mcast_n   <= rst_root_n;
   (* keep *) always_ff @(posedge clk) rst_cbstore_n <= rst_root_n;
   (* keep *) always_ff @(posedge clk) rst_pwrseq_n  <= rst_root_n;
   (* keep *) always_ff @(posedge clk) rst_cdc_n     <= rst_root_n;
+
+  for (genvar g = 0; g < COL_GROUPS; g++) begin : g_col_reset
+    (* keep *) always_ff @(posedge clk) rst_col_n[g] <= rst_root_n;
+  end
 
   // ===========================================================================
   // Register port and crossing
@@ -153,6 +162,11 @@ module wdb
   // ===========================================================================
   // Top datapath
   // ===========================================================================
+  logic                                slice_valid;
+  logic [BEAT_BITS-1:0]                slice_data;
+  logic                                slice_last;
+  logic                                slice_ready;
+
   logic                                ig_valid;
   logic [BEAT_BITS-1:0]                ig_data;
   logic                                ig_ready;
@@ -193,24 +207,38 @@ module wdb
   logic [PARTS-1:0]                    clamp_n;
   logic [PARTS-1:0]                    clamp;
 
+  wdb_inslice u_inslice (
+    .clk         (clk),
+    .rst_n       (rst_inslice_n),
+    .port_en     (port_en_in),
+    .scan_en     (scan_en),
+    .in_tdata    (in_tdata),
+    .in_tvalid   (in_tvalid),
+    .in_tlast    (in_tlast),
+    .in_tready   (in_tready),
+    .slice_valid (slice_valid),
+    .slice_data  (slice_data),
+    .slice_last  (slice_last),
+    .slice_ready (slice_ready)
+  );
+
   wdb_ingress u_ingress (
-    .clk       (clk),
-    .rst_n     (rst_ingress_n),
-    .scan_en   (scan_en),
-    .port_en   (port_en_in),
-    .in_tdata  (in_tdata),
-    .in_tvalid (in_tvalid),
-    .in_tlast  (in_tlast),
-    .in_tready (in_tready),
-    .ig_valid  (ig_valid),
-    .ig_data   (ig_data),
-    .ig_ready  (ig_ready),
-    .rb_valid  (rb_valid),
-    .rb_we     (rb_we),
-    .rb_addr   (rb_addr),
-    .rb_wdata  (rb_wdata),
-    .rb_ready  (rb_ready),
-    .rb_rdata  (ingress_rdata)
+    .clk         (clk),
+    .rst_n       (rst_ingress_n),
+    .scan_en     (scan_en),
+    .slice_data  (slice_data),
+    .slice_valid (slice_valid),
+    .slice_last  (slice_last),
+    .slice_ready (slice_ready),
+    .ig_valid    (ig_valid),
+    .ig_data     (ig_data),
+    .ig_ready    (ig_ready),
+    .rb_valid    (rb_valid),
+    .rb_we       (rb_we),
+    .rb_addr     (rb_addr),
+    .rb_wdata    (rb_wdata),
+    .rb_ready    (rb_ready),
+    .rb_rdata    (ingress_rdata)
   );
 
   wdb_split u_split (
@@ -237,8 +265,9 @@ module wdb
   wdb_mcast u_mcast (
     .clk        (clk),
     .rst_n      (rst_mcast_n),
-    .scan_en    (scan_en),
+    .col_rst_n  (rst_col_n),
     .port_en    (port_en_col),
+    .scan_en    (scan_en),
     .sw_valid   (sw_valid),
     .sw_mask    (sw_mask),
     .sw_data    (sw_data),

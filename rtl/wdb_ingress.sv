@@ -6,13 +6,12 @@ module wdb_ingress
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 port_en,
   input  logic                 scan_en,
 
-  input  logic [BEAT_BITS-1:0] in_tdata,
-  input  logic                 in_tvalid,
-  input  logic                 in_tlast,
-  output logic                 in_tready,
+  input  logic [BEAT_BITS-1:0] slice_data,
+  input  logic                 slice_valid,
+  input  logic                 slice_last,
+  output logic                 slice_ready,
 
   output logic                 ig_valid,
   output logic [BEAT_BITS-1:0] ig_data,
@@ -37,6 +36,8 @@ module wdb_ingress
   // ===========================================================================
   // Input skid buffer
   // ===========================================================================
+  // slice_ready comes from a flop, because it runs back to the register slice
+  // in the north strip in a cycle of its own.
   logic                 ready_q;
   logic                 head_valid;
   logic [BEAT_BITS-1:0] head_data;
@@ -53,8 +54,8 @@ module wdb_ingress
   logic bypass;
   logic bypass_next;
 
-  assign in_tready = ready_q & port_en;
-  assign accept    = in_tvalid & in_tready;
+  assign slice_ready = ready_q;
+  assign accept      = slice_valid & ready_q;
 
   assign head_free       = !head_valid || bypass || fifo_write;
   assign head_load       = head_free && (skid_valid || accept);
@@ -73,7 +74,7 @@ module wdb_ingress
   end
 
   // Wide registers are clock gated. The skid loads whenever it is empty and
-  // the head whenever it is free, so neither gate waits for in_tvalid.
+  // the head whenever it is free, so neither gate waits for slice_valid.
   logic head_clk;
   logic skid_clk;
 
@@ -92,11 +93,11 @@ module wdb_ingress
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= skid_valid ? skid_data : in_tdata;
+    head_data <= skid_valid ? skid_data : slice_data;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= in_tdata;
+    skid_data <= slice_data;
   end
 
   // ===========================================================================
@@ -270,7 +271,7 @@ module wdb_ingress
       last_seen  <= 1'b0;
       load_count <= '0;
     end else begin
-      last_seen  <= accept && in_tlast;
+      last_seen  <= accept && slice_last;
       load_count <= load_count + {31'd0, last_seen};
     end
   end

@@ -6,7 +6,8 @@ module wdb_mcast
 (
   input  logic                               clk,
   input  logic                               rst_n,
-  input  logic [COL_GROUPS-1:0]              port_en,      // one copy a column group
+  input  logic [COL_GROUPS-1:0]              col_rst_n,    // reset leaf of each column group
+  input  logic [COL_GROUPS-1:0]              port_en,      // synchronizer of each column group
   input  logic                               scan_en,
 
   input  logic [PARTS-1:0]                   sw_valid,
@@ -25,6 +26,7 @@ module wdb_mcast
   localparam int QUEUE_PTR_BITS = $clog2(RXQ_DEPTH);
   localparam int COUNT_BITS     = $clog2(RXQ_DEPTH + 1);
   localparam int CREDIT_BITS    = $clog2(COL_CREDITS + 1);
+  localparam int GROUP_COLS     = COLS / COL_GROUPS;
 
   // ===========================================================================
   // Receive queues
@@ -286,11 +288,12 @@ module wdb_mcast
     end
   end
 
+  // Each column group resets from its own leaf beside its pins
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      col_full <= '0;
-    end else begin
-      for (int c = 0; c < COLS; c++) begin
+    for (int c = 0; c < COLS; c++) begin
+      if (!col_rst_n[c / GROUP_COLS]) begin
+        col_full[c] <= 1'b0;
+      end else begin
         col_full[c] <= 1'b0;
         for (int p = 0; p < PARTS; p++) begin
           if (grant_cols[p][c]) begin
@@ -313,9 +316,10 @@ module wdb_mcast
     end
   end
 
+  // Port gate: the group's own synchronizer and its reset leaf
   always_comb begin
     for (int c = 0; c < COLS; c++) begin
-      col_valid[c] = col_full[c] & port_en[c / (COLS / COL_GROUPS)];
+      col_valid[c] = col_full[c] & port_en[c / GROUP_COLS] & col_rst_n[c / GROUP_COLS];
     end
   end
 

@@ -13,7 +13,7 @@ package wdb_pkg;
   localparam int LANE_ID_BITS = $clog2(NLANES);        // lane number in the block
   localparam int COLS        = 16;                     // PE columns
   localparam int COL_CREDITS = 4;                      // column input buffer depth
-  localparam int COL_GROUPS  = 4;                      // column port groups, one port enable copy each
+  localparam int COL_GROUPS  = 4;                      // column port groups, one reset synchronizer each
   localparam int BEAT_BITS   = 256;
   localparam int WORD_BITS   = 64;
   localparam int MAX_CODE    = 12;                     // longest code

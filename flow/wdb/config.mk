@@ -12,6 +12,7 @@ export WDB_FLOW_DIR    = flow/wdb
 # every module below it, the lane table SRAM's view included.
 export VERILOG_FILES = rtl/wdb_pkg.sv \
                        rtl/wdb.sv \
+                       rtl/wdb_inslice.sv \
                        rtl/wdb_ingress.sv \
                        rtl/wdb_split.sv \
                        rtl/wdb_mcast.sv \
@@ -72,10 +73,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 1000
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 
-# The only flops with a scan twin have an inverted output. The project's map
-# puts their inverter on the D side, where the logic in front absorbs it,
-# instead of on every output.
-export DFF_MAP_FILE            = flow/wdb/dff_map.v
+# Flops keep the stock map, as in the partition, so that each stores its RTL
+# register's value (sign-off compares registers one to one with the RTL).
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 
 # =============================================================================
