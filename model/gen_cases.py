@@ -28,9 +28,9 @@ OP_WAIT_BEATS = 0x05  # a segment, b beats: wait until that many are accepted
 OP_WAIT_WORDS = 0x06  # a words delivered in the phase, all columns together
 OP_WAIT_CHECK = 0x07  # a checkpoint: every column has at least its count
 OP_CHECK = 0x08       # a checkpoint: every column has exactly its count
-OP_RST = 0x09         # a cycles low, b segment offered at release (or NONE)
+OP_RST = 0x09         # a cycles low, b segment offered at release (or NONE), c timing
 OP_WAIT_RST = 0x0A    # wait until rst_n has been released
-OP_CFGRST = 0x0B      # a mode, b address of the access caught by the reset
+OP_CFGRST = 0x0B      # a mode, b address of the access caught by the reset, c timing
 OP_GLITCH = 0x0C      # a ns of pwr_good low
 OP_DELAY = 0x0D       # a clk cycles
 OP_REGULATOR = 0x0E   # a rise ns, b fall ns
@@ -42,7 +42,24 @@ OP_RATE = 0x13        # a kind, b rate table, c bound x 1000 (lowest, or highest
 OP_HEADWATCH = 0x14   # a cycles a column may wait with words owed (0 off)
 OP_PWR_EN = 0x15      # a expected level of pwr_en
 OP_TEST_MODE = 0x16   # a level of test_mode
+OP_RST_COVER = 0x17   # a, b: falls of rst_n seen with in_tready high, with col_valid high
+OP_INGRESS = 0x18     # a stalled cycles, b stalls right after a beat taken, c longest run of beats
 NONE = 0xFFFFFFFF
+
+# Offer of the first beat after rst_n: before the release, at it, at the edge after it
+OFFER_BEFORE, OFFER_AT, OFFER_AFTER = range(3)
+
+
+def rst_timing(fall, rise=0.37, offer=OFFER_BEFORE, busy=False):
+    """Fall and release of rst_n as fractions of a clk period after an edge,
+    with busy, in a cycle with in_tready high and a word on col_valid."""
+    return round(fall * 1000) | (round(rise * 1000) << 10) | (offer << 20) | (int(busy) << 22)
+
+
+def cfgrst_timing(fall_ns, rise_ns=5.0):
+    """Fall and release of cfg_rst_n in ns after a cfg_clk edge."""
+    return round(fall_ns * 100) | (round(rise_ns * 100) << 16)
+
 
 # One symbol per lane per cycle, less 1% for delivery jitter at the window's ends
 LANE_RATE_MILLI = 990
@@ -52,6 +69,8 @@ RATE_LANES = 1        # the same measure, printed only
 RATE_AGGREGATE = 2    # all symbols over the window, checked against a bound
 
 STATE_MASK = 0x7
+BEAT_BITS = m.BEAT_BITS
+HDR_MAX_BEATS = m.HDR_MAX_BEATS
 COL_CREDITS = 4
 STATUS_LANE_ERROR, STATUS_ORDER_ERROR, STATUS_RELOAD_ERROR = 1, 2, 4
 POWER_FAULT = 1 << 8
@@ -229,9 +248,53 @@ class Case:
     def new_phase(self):
         self.phases.append([[] for _ in range(m.COLS)])
 
-    def reset_start(self, with_segment=NONE, cycles=24):
+    def restart_load(self):
+        """Beats for the first cycle after rst_n: a chunk of 16 payload beats on
+        lanes 16 to 31, which are discarded and set lane_error, then an empty
+        chunk with tlast. Each payload beat read as a header would open a
+        substream on lane 0 for columns 4 to 15, so a lost or repeated beat
+        shows up as words."""
+        rng = self.rng
+        header = HDR_MAX_BEATS
+        for i in range(HDR_MAX_BEATS):
+            header |= (0x10 | i | (rng.getrandbits(1) << 7)) << (32 + 8 * i)
+
+        # Read as a header, 16 beats: lane 0 opening, lane 0 again, then lanes
+        # 16 to 29. Read as a descriptor: mask 0xFFF0, 2 beats, 128 symbols.
+        poison = 0xFFF0 | (2 << 20) | (0x80 << 32)
+        for i in range(2, HDR_MAX_BEATS):
+            poison |= (0x10 + i - 2) << (32 + 8 * i)
+        payload = [poison | (rng.getrandbits(BEAT_BITS - 160) << 160) for _ in range(HDR_MAX_BEATS)]
+        beats = [header] + payload + [0]
+        load = m.Load([], rng=rng)
+        load.beats, load.tlast = beats, [0] * (len(beats) - 1) + [1]
+        load.symbols, load.total_symbols = [0] * m.COLS, 0
+        self.segments.append(load)
+
+        # Parsed as sent, nothing for the columns; with its first beat lost or
+        # repeated, words for columns 4 to 15
+        books = {(lane, slot): m.LaneSlot(self.books["lap12"]) for lane in range(m.NLANES) for slot in range(m.SLOTS)}
+        words, errors = m.decode_stream(beats, books)
+        assert not any(words) and errors == HDR_MAX_BEATS
+        for broken in (beats[1:], beats[:1] + beats):
+            try:
+                words, _ = m.decode_stream(broken, books)
+            except (ValueError, IndexError):
+                continue
+            assert any(words), "a lost or repeated restart beat must be visible"
+        return len(self.segments) - 1
+
+    def restart_done(self, segment, loads):
+        """The restart beats taken and parsed: lane_error, tlast counted."""
+        self.op(OP_WAIT_BEATS, segment, len(self.segments[segment].beats))
+        self.poll(m.REG_STATUS, STATUS_LANE_ERROR, 0x7, "lane_error from the restart beats")
+        self.rd(m.REG_LOAD_COUNT, loads, note="restart beats counted")
+        self.wr(m.REG_STATUS, STATUS_LANE_ERROR)
+        self.rd(m.REG_STATUS, 0, 0x7)
+
+    def reset_start(self, with_segment=NONE, cycles=24, timing=0):
         """rst_n alone: ends the phase and the master registers, keeps the master SRAM."""
-        self.op(OP_RST, cycles, with_segment)
+        self.op(OP_RST, cycles, with_segment, timing)
         self.new_phase()
         self.slots = [[None] * m.SLOTS for _ in range(m.NLANES)]
 
@@ -306,7 +369,8 @@ def setup(case, books, lanes=0xFFFF):
 
 
 def workload():
-    """Sustained decode: 16 lanes to 16 columns, mixed lengths, several substreams a lane."""
+    """Sustained decode: 16 lanes to 16 columns, mixed lengths, several substreams a lane,
+    with in_tready dropping under back-to-back beats."""
     case = Case("workload", 11, 400_000)
     setup(case, ["lap12", "lap40", "fp8", "lap3"])
     subs = []
@@ -323,6 +387,7 @@ def workload():
     case.op(OP_GO, segment)
     case.op(OP_WAIT_CHECK, case.checkpoint())
     case.op(OP_RATE, RATE_FIGURE, table, LANE_RATE_MILLI)
+    case.op(OP_INGRESS, 100, 100, 32)
     case.rd(m.REG_LOAD_COUNT, 1)
     case.rd(m.REG_STATUS, 0)
     return case
@@ -418,7 +483,8 @@ def overlap():
 
 
 def starve():
-    """Two tight columns under a two-column head, then masks that change every substream."""
+    """Two tight columns under a two-column head, then masks that change every substream,
+    slow columns that stall the ingress under gaps and back-to-back beats."""
     case = Case("starve", 15, 400_000)
     setup(case, ["lap12", "lap3"])
     rng = case.rng
@@ -498,6 +564,7 @@ def starve():
     turns = case.load(subs)
     case.op(OP_GO, turns)
     case.op(OP_WAIT_CHECK, case.checkpoint())
+    case.op(OP_INGRESS, 5000, 200, 32)
     case.rd(m.REG_STATUS, 0)
     return case
 
@@ -596,8 +663,10 @@ def reload():
 
 
 def reset_run():
-    """rst_n alone in mid-traffic, a beat offered as it rises, then every column again."""
-    case = Case("rst", 17, 400_000)
+    """rst_n alone in mid-traffic at several phases of clk with a beat offered at
+    every edge, the first beat after it offered before, at or after the release,
+    then every column again."""
+    case = Case("rst", 17, 500_000)
     rng = case.rng
     case.wait_on()
     for k in range(m.CODEBOOKS):
@@ -619,17 +688,16 @@ def reset_run():
         for lane in range(m.NLANES):
             subs.append(case.sub(lane, 1 << ((lane + s) % m.COLS), s % 2, rng.randrange(150, 300)))
     first = case.load(subs)
-    after = case.empty_load()
+    restart = case.restart_load()
     case.op(OP_GO, first)
     case.op(OP_WAIT_WORDS, sum(len(words) for words in case.phases[0]) // 3)
 
-    # The read waits in the crossing until rst_n ends
-    case.reset_start(with_segment=after, cycles=120)
-    case.rd(m.REG_STATUS, 0, 0x7, "read issued during rst_n")
+    # Falls just after an edge; the read waits in the crossing until rst_n ends
+    case.reset_start(with_segment=restart, cycles=120, timing=rst_timing(0.03, 0.37, OFFER_BEFORE))
+    case.rd(m.REG_STATUS, 0, 0x6, "read issued during rst_n")
     case.op(OP_WAIT_RST)
     case.wait_on()
-    case.rd(m.REG_LOAD_COUNT, 1, note="beat offered as rst_n rose")
-    case.rd(m.REG_STATUS, 0)
+    case.restart_done(restart, 1)
     case.check_slot_maps()
     for k in range(m.CODEBOOKS):
         for i in range(m.MAX_CODE):
@@ -655,10 +723,12 @@ def reset_run():
     case.reload(0xFFFF, 2, 1, wait=False)
     case.op(OP_DELAY, 500)
     case.rd(m.REG_RELOAD, BUSY, BUSY, "reload still busy")
-    case.reset_start()
+    restart = case.restart_load()
+    case.reset_start(with_segment=restart, timing=rst_timing(0.5, 0.03, OFFER_AFTER))
     case.op(OP_WAIT_RST)
     case.wait_on()
     case.rd(m.REG_RELOAD, 0, BUSY)
+    case.restart_done(restart, 1)
     case.check_slot_maps()
     case.program(0, case.books["lap12"], words=False)
     case.program(1, case.books["lap40"], words=False)
@@ -671,7 +741,7 @@ def reset_run():
     third = case.load(subs)
     case.op(OP_GO, third)
     case.op(OP_WAIT_CHECK, case.checkpoint())
-    case.rd(m.REG_LOAD_COUNT, 1)
+    case.rd(m.REG_LOAD_COUNT, 2)
 
     # rst_n in test mode with every lane stopped
     # Every column keeps its four words, so the staging regions fill and the
@@ -681,18 +751,20 @@ def reset_run():
     case.op(OP_PRODUCER, 0)
     subs = [case.sub(lane, 1 << ((lane + 4) % m.COLS), 0, 1500) for lane in range(m.NLANES)]
     stalled = case.load(subs, random_fill=False)
+    restart = case.restart_load()
     case.op(OP_GO, stalled)
     case.op(OP_DELAY, 2500)
+    case.op(OP_INGRESS, 0, 0, 200)
     case.op(OP_TEST_MODE, 1)
     case.op(OP_PWR_EN, 1)
-    case.reset_start(cycles=3)
+    case.reset_start(with_segment=restart, cycles=3, timing=rst_timing(0.97, 0.5, OFFER_AT))
     case.op(OP_COLCFG, 0xFFFF, 0 | (6 << 16), 0)
     case.op(OP_PRODUCER, 10)
     case.op(OP_WAIT_RST)
     case.wait_on()
     case.op(OP_TEST_MODE, 0)
     case.op(OP_PWR_EN, 1)
-    case.rd(m.REG_LOAD_COUNT, 0)
+    case.restart_done(restart, 1)
     case.program(0, case.books["lap12"], words=False)
     case.reload(0xFFFF, 0, 0)
     subs = []
@@ -702,7 +774,31 @@ def reset_run():
     fourth = case.load(subs)
     case.op(OP_GO, fourth)
     case.op(OP_WAIT_CHECK, case.checkpoint())
-    case.rd(m.REG_LOAD_COUNT, 1)
+    case.rd(m.REG_LOAD_COUNT, 2)
+
+    # rst_n early in a load at full rate, in a cycle in which a beat can be
+    # taken and a word is delivered, falling just after an edge and late in a
+    # cycle
+    case.op(OP_COLCFG, 0xFFFF, 0 | (3 << 16), 0)
+    case.op(OP_PRODUCER, 0)
+    for fall, rise, offer in ((0.03, 0.97, OFFER_AT), (0.75, 0.03, OFFER_AFTER)):
+        subs = [case.sub(lane, 1 << lane, 0, rng.randrange(300, 400)) for lane in range(m.NLANES)]
+        busy = case.load(subs)
+        restart = case.restart_load()
+        case.op(OP_GO, busy)
+        case.op(OP_WAIT_BEATS, busy, rng.randrange(60, 90))
+        case.reset_start(with_segment=restart, cycles=rng.randrange(6, 40), timing=rst_timing(fall, rise, offer, True))
+        case.op(OP_WAIT_RST)
+        case.wait_on()
+        case.restart_done(restart, 1)
+        case.program(0, case.books["lap12"], words=False)
+        case.reload(0xFFFF, 0, 0)
+        subs = [case.sub(lane, 1 << ((lane + 5) % m.COLS), 0, rng.randrange(60, 160)) for lane in range(m.NLANES)]
+        after = case.load(subs)
+        case.op(OP_GO, after)
+        case.op(OP_WAIT_CHECK, case.checkpoint())
+        case.rd(m.REG_LOAD_COUNT, 2)
+    case.op(OP_RST_COVER, 2, 2)
     case.rd(m.REG_STATUS, 0)
     return case
 
@@ -712,7 +808,8 @@ def pattern(k, i):
 
 
 def cfgrst():
-    """cfg_rst_n alone during accesses and traffic, a request in its first cycle after."""
+    """cfg_rst_n alone during accesses and traffic at several phases of cfg_clk,
+    a request at its first edge and another in its first cycle after."""
     case = Case("cfgrst", 18, 400_000)
     rng = case.rng
     setup(case, ["lap12"])
@@ -728,20 +825,25 @@ def cfgrst():
     case.op(OP_WAIT_BEATS, segment, len(case.segments[segment].beats) // 5)
 
     # Mid-access: a clk-side read caught while waiting for reg_ack
-    case.op(OP_CFGRST, 1, m.REG_LOAD_COUNT)
+    case.op(OP_CFGRST, 1, m.REG_LOAD_COUNT, cfgrst_timing(0.1, 9.7))
     case.wr(m.cb_len_addr(7, 4), 0x55, "first request after cfg_rst_n")
     case.rd(m.cb_len_addr(7, 4), 0x55, 0x1FF)
     case.rd(m.REG_SCRATCH, 0, note="SCRATCH reset by cfg_rst_n")
 
     # Reset while reg_ack is high
     case.op(OP_WAIT_BEATS, segment, len(case.segments[segment].beats) // 2)
-    case.op(OP_CFGRST, 2, m.REG_STATUS)
+    case.op(OP_CFGRST, 2, m.REG_STATUS, cfgrst_timing(9.7, 0.1))
     case.rd(m.REG_ID, m.WDB_ID, note="first request after cfg_rst_n")
 
-    # Reset with the port idle, then a cfg-side write first
-    case.op(OP_CFGRST, 0, NONE)
+    # Resets with the port idle and a request raised as they fall, then a
+    # cfg-side and a clk-side write first
+    case.op(OP_CFGRST, 0, m.REG_SCRATCH, cfgrst_timing(2.5))
     case.wr(m.REG_SCRATCH, 0x12345678, "first request after cfg_rst_n")
     case.rd(m.REG_SCRATCH, 0x12345678)
+    case.op(OP_CFGRST, 0, m.REG_LOAD_COUNT, cfgrst_timing(0.1, 0.1))
+    case.wr(m.cb_len_addr(7, 5), 0x1AA, "first request after cfg_rst_n")
+    case.rd(m.cb_len_addr(7, 5), 0x1AA, 0x1FF)
+    case.rd(m.REG_SCRATCH, 0, note="SCRATCH reset by cfg_rst_n")
     case.op(OP_WAIT_CHECK, case.checkpoint())
     case.rd(m.REG_LOAD_COUNT, 1)
     case.rd(m.REG_STATUS, 0)
@@ -969,6 +1071,7 @@ gate-level power-down run in ``tests/xsim``.
    :header-rows: 1
 
    * - Case
+     - Run
      - Average code length (bits)
      - Beats
 """
@@ -984,7 +1087,8 @@ def main():
         case = run()
         average = case.write()
         beats = sum(len(s.beats) for s in case.segments)
-        rows.append(f"   * - ``{case.name}``\n     - {average:.3f}\n     - {beats}\n")
+        summary = " ".join(run.__doc__.split())
+        rows.append(f"   * - ``{case.name}``\n     - {summary}\n     - {average:.3f}\n     - {beats}\n")
         print(f"{case.name:10s} average code length {average:.3f} bits, {beats} beats, "
               f"{sum(len(w) for p in case.phases for w in p)} expected words")
     (CASES / "README.rst").write_text(README + "".join(rows))

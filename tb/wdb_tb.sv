@@ -12,7 +12,7 @@ module wdb_tb;
   localparam int MAX_OPS    = 4096;
   localparam int MAX_META   = 4096;
   localparam int MAX_SEGS   = 16;
-  localparam int MAX_PHASES = 4;
+  localparam int MAX_PHASES = 8;
   localparam int MAX_CHECKS = 16;
   localparam int MAX_RATES  = 4;
   localparam int NONE       = 32'hFFFF_FFFF;
@@ -41,6 +41,8 @@ module wdb_tb;
   localparam int OP_HEADWATCH  = 8'h14;
   localparam int OP_PWR_EN     = 8'h15;
   localparam int OP_TEST_MODE  = 8'h16;
+  localparam int OP_RST_COVER  = 8'h17;
+  localparam int OP_INGRESS    = 8'h18;
 
   localparam int RATE_FIGURE    = 0;
   localparam int RATE_LANES     = 1;
@@ -147,10 +149,26 @@ module wdb_tb;
   int  gap_percent = 0;
   int  seg_accepted [MAX_SEGS];
   bit  filler = 1'b0;
+  bit  withdrawn = 1'b0;
+  int  drive_epoch = 0;
   bit  restart_armed = 1'b0;
   longint restart_cycle = 0;
   int  restart_seg = NONE;
+  int  restart_mode = 0;
   bit  rst_released = 1'b1;
+
+  // Resets and ingress handshakes seen
+  int     resets_ready = 0;
+  int     resets_valid = 0;
+  int     release_edge = 0;
+  int     release_open = 4;
+  bit     release_late = 1'b0;
+  int     cfg_release_edges = 0;
+  int     ingress_stalls = 0;
+  int     ingress_drops = 0;
+  int     ingress_run = 0;
+  int     ingress_longest = 0;
+  bit     accepted_last = 1'b0;
 
   // Columns
   int     drain_min [COLS];
@@ -290,9 +308,64 @@ module wdb_tb;
   // ===========================================================================
   // AXI4-Stream producer
   // ===========================================================================
+  // Beats are driven a fifth of a period after the edge, as a master's
+  // clock-to-output delay, so that a path from in_tvalid to in_tready would
+  // move in_tready between edges.
+  localparam int DRIVE_KEEP = 0;
+  localparam int DRIVE_BEAT = 1;
+  localparam int DRIVE_IDLE = 2;
+
+  function automatic logic [BEAT_BITS-1:0] poison_header();
+    logic [BEAT_BITS-1:0] header;
+    header = BEAT_BITS'(HDR_MAX_BEATS);
+    for (int i = 0; i < HDR_MAX_BEATS; i++)
+      header[32 + 8 * i +: 8] = 8'h80 | 8'(i);
+    return header;
+  endfunction
+
+  function automatic void drive_beat(input int index);
+    in_tdata  = stream_mem[index][BEAT_BITS-1:0];
+    in_tlast  = stream_mem[index][BEAT_BITS];
+    in_tvalid = 1'b1;
+    filler = 1'b0;
+  endfunction
+
+  // A chunk header whose beats would open a substream on every lane, offered
+  // only under reset
+  function automatic void drive_filler();
+    in_tdata  = poison_header();
+    in_tlast  = 1'b0;
+    in_tvalid = 1'b1;
+    filler = 1'b1;
+  endfunction
+
+  function automatic void start_segment(input int segment);
+    producing = 1'b0;
+    filler = 1'b0;
+    if (segment != NONE && seg_beats[segment] > 0) begin
+      prod_seg = segment;
+      prod_index = seg_start[segment];
+      prod_end = seg_start[segment] + seg_beats[segment];
+      producing = 1'b1;
+    end
+  endfunction
+
+  // The case's beat raised at the instant rst_n rises
+  function automatic void offer_at_release();
+    restart_armed = 1'b0;
+    withdrawn = 1'b0;
+    drive_epoch++;
+    go_queue.delete();
+    start_segment(restart_seg);
+    if (producing)
+      drive_beat(prod_index);
+  endfunction
+
   always @(posedge clk) begin
     bit offered;
     bit restart;
+    int decision;
+    int epoch;
     offered = in_tvalid;
     restart = 1'b0;
 
@@ -309,14 +382,26 @@ module wdb_tb;
       end
     end
 
-    // Beat offered as rst_n rises, and nothing left over from before
+    // Last edge of rst_n: stale beats dropped, and the case's beat offered
+    // now (0), at the release (1) or at the first edge after it (2)
     if (restart_armed && cycle == restart_cycle) begin
-      restart_armed = 1'b0;
-      restart = 1'b1;
       go_queue.delete();
       producing = 1'b0;
       offered = 1'b0;
       filler = 1'b0;
+      if (restart_mode == 0) begin
+        restart_armed = 1'b0;
+        restart = 1'b1;
+        if (restart_seg != NONE)
+          go_queue.push_back(restart_seg);
+      end else begin
+        withdrawn = 1'b1;
+      end
+    end
+    if (restart_armed && restart_mode == 2 && cycle == restart_cycle + 1) begin
+      restart_armed = 1'b0;
+      withdrawn = 1'b0;
+      restart = 1'b1;
       if (restart_seg != NONE)
         go_queue.push_back(restart_seg);
     end
@@ -328,27 +413,33 @@ module wdb_tb;
     end
 
     // Next segment
-    if (!producing && go_queue.size() > 0) begin
-      prod_seg = go_queue.pop_front();
-      prod_index = seg_start[prod_seg];
-      prod_end = seg_start[prod_seg] + seg_beats[prod_seg];
-      producing = prod_end > prod_index;
-    end
+    if (!producing && go_queue.size() > 0)
+      start_segment(go_queue.pop_front());
 
     // Offer a beat, with gaps between beats only
-    if (!offered) begin
-      if (producing && (restart || !rst_n || gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
-        in_tdata  <= stream_mem[prod_index][BEAT_BITS-1:0];
-        in_tlast  <= stream_mem[prod_index][BEAT_BITS];
-        in_tvalid <= 1'b1;
-      end else if (!rst_n && !restart) begin
-        in_tdata  <= '0;
-        in_tlast  <= 1'b0;
-        in_tvalid <= 1'b1;
-        filler = 1'b1;
-      end else begin
-        in_tvalid <= 1'b0;
-        in_tlast  <= 1'b0;
+    if (offered)
+      decision = DRIVE_KEEP;
+    else if (producing && (restart || !rst_n || gap_percent == 0 || $urandom_range(99) >= gap_percent))
+      decision = DRIVE_BEAT;
+    else
+      decision = DRIVE_IDLE;
+
+    // Drive after the output delay, unless the release offered a beat since.
+    // Under reset an idle producer offers the filler beat, so that every
+    // edge of a reset sees a transfer offered.
+    epoch = drive_epoch;
+    #(0.2 * period_ns);
+    if (epoch == drive_epoch) begin
+      if (decision == DRIVE_BEAT) begin
+        drive_beat(prod_index);
+      end else if (decision == DRIVE_IDLE) begin
+        if (!rst_n && !withdrawn) begin
+          drive_filler();
+        end else begin
+          in_tvalid = 1'b0;
+          in_tlast  = 1'b0;
+          filler = 1'b0;
+        end
       end
     end
   end
@@ -435,11 +526,25 @@ module wdb_tb;
   // ===========================================================================
   // Handshakes under reset
   // ===========================================================================
+  // No transfer while a port's reset is asserted. After rst_n rises, edge 1
+  // being the first at which it is high, in_tready and col_valid are low up
+  // to edge 4 (edge 2 in test mode) and a beat can be taken at the next, or
+  // one edge later when rst_n rose within a tenth of a period of an edge.
   always @(posedge clk) begin
     if (!rst_n && in_tvalid && in_tready)
       fail("a beat was accepted while rst_n was low");
-    if (!rst_n && |col_valid)
-      fail("col_valid high while rst_n was low");
+    if (!rst_n && in_tready !== 1'b0)
+      fail("in_tready high at a clk edge while rst_n was low");
+    if (!rst_n && col_valid !== '0)
+      fail($sformatf("col_valid %h at a clk edge while rst_n was low", col_valid));
+    if (release_edge > 0) begin
+      if (release_edge <= release_open && (in_tready !== 1'b0 || col_valid !== '0))
+        fail($sformatf("in_tready %b, col_valid %h at edge %0d after rst_n rose, before the port gates open",
+                       in_tready, col_valid, release_edge));
+      if (release_edge > release_open && in_tready !== 1'b1 && (release_edge > release_open + 1 || !release_late))
+        fail($sformatf("in_tready low at edge %0d after rst_n rose, after the port gates open", release_edge));
+      release_edge = release_edge > release_open && (in_tready === 1'b1 || !release_late) ? 0 : release_edge + 1;
+    end
     if (watchdog_cycles > 0 && cycle > watchdog_cycles)
       fail($sformatf("watchdog, script operation %0d (%h) not done", script_line, script_mem[script_line][127:96]));
   end
@@ -447,6 +552,12 @@ module wdb_tb;
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n && reg_ack)
       fail("reg_ack high while cfg_rst_n was low");
+    if (cfg_release_edges > 0) begin
+      if (reg_ack !== 1'b0)
+        fail($sformatf("reg_ack high at edge %0d after cfg_rst_n rose, before its synchronizer released",
+                       3 - cfg_release_edges));
+      cfg_release_edges--;
+    end
   end
 
   always @(negedge rst_n) begin
@@ -459,6 +570,37 @@ module wdb_tb;
     #(0.01);
     if (!cfg_rst_n && reg_ack !== 1'b0)
       fail("reg_ack not low at once when cfg_rst_n fell");
+  end
+
+  // in_tready comes from a register: it moves only at a clk edge, or falls
+  // when rst_n asserts
+  function automatic bit at_clk_edge();
+    real offset;
+    offset = $realtime - period_ns / 2.0;
+    offset = offset - period_ns * $floor(offset / period_ns + 0.5);
+    return offset < 0.0005 && offset > -0.0005;
+  endfunction
+
+  always @(in_tready) begin
+    if (cycle > 2 && !at_clk_edge() && !(!rst_n && in_tready === 1'b0))
+      fail($sformatf("in_tready changed to %b between clk edges", in_tready));
+  end
+
+  // ===========================================================================
+  // Ingress handshake statistics
+  // ===========================================================================
+  always @(posedge clk) begin
+    bit accepted;
+    accepted = rst_n && in_tvalid && in_tready;
+    if (rst_n && in_tvalid && !in_tready) begin
+      ingress_stalls++;
+      if (accepted_last)
+        ingress_drops++;
+    end
+    ingress_run = accepted ? ingress_run + 1 : 0;
+    if (ingress_run > ingress_longest)
+      ingress_longest = ingress_run;
+    accepted_last = accepted;
   end
 
   // ===========================================================================
@@ -512,56 +654,100 @@ module wdb_tb;
     reg_access(1'b0, addr, '0, data);
   endtask
 
-  // cfg_rst_n alone: idle (0), while waiting for reg_ack (1), or with reg_ack high (2)
-  task automatic cfg_reset(input int mode, input logic [11:0] addr);
+  // cfg_rst_n alone: idle (0), while waiting for reg_ack (1), or with reg_ack
+  // high (2). It falls and rises at the given times after a cfg_clk edge (in
+  // 10 ps, 0 for the falling edge). A request stands at every cfg_clk edge
+  // of the reset but the last, and the next one is raised as it rises.
+  task automatic cfg_reset(input int mode, input logic [11:0] addr, input logic [31:0] timing);
+    real fall_ns;
+    real release_ns;
+    fall_ns = timing[15:0] != 0 ? timing[15:0] / 100.0 : 5.0;
+    release_ns = timing[31:16] != 0 ? timing[31:16] / 100.0 : 5.0;
     @(negedge cfg_clk);
     host_immediate = 1'b0;
-    if (mode != 0) begin
-      reg_req   = 1'b1;
-      reg_we    = 1'b0;
-      reg_addr  = addr;
-      reg_wdata = '0;
-      if (mode == 1) begin
-        repeat (2) @(negedge cfg_clk);
-      end else begin
-        do @(posedge cfg_clk); while (!reg_ack);
-        @(negedge cfg_clk);
-        if (!reg_ack)
-          fail("reg_ack fell with reg_req still high");
-      end
+    reg_we    = 1'b0;
+    reg_addr  = addr;
+    reg_wdata = '0;
+    if (mode == 1) begin
+      reg_req = 1'b1;
+      @(negedge cfg_clk);
+    end else if (mode == 2) begin
+      reg_req = 1'b1;
+      do @(posedge cfg_clk); while (!reg_ack);
     end
+    @(posedge cfg_clk);
+    #(fall_ns);
+    if (mode == 1 && reg_ack)
+      fail("reg_ack rose before the reset that was to catch its access");
+    if (mode == 2 && !reg_ack)
+      fail("reg_ack fell with reg_req still high");
     cfg_rst_n = 1'b0;
-    #(0.01);
+    reg_req = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    #(0.5);
     reg_req = 1'b0;
-    repeat (4) @(negedge cfg_clk);
+    @(posedge cfg_clk);
+    #(release_ns);
 
-    // Release, and raise the next request in the same cfg_clk cycle
+    // Release, and raise the next request at once
     cfg_rst_n = 1'b1;
+    cfg_release_edges = 2;
     host_immediate = 1'b1;
   endtask
 
   // ===========================================================================
   // rst_n alone, asserted and released between clk edges
   // ===========================================================================
-  task automatic reset_block(input int low_cycles, input int offered_seg);
-    @(posedge clk);
-    #(0.37 * period_ns);
+  // timing holds the fall and the release in thousandths of a period after a
+  // clk edge ([9:0] and [19:10], 0 for 0.37) and in [21:20] when the case's
+  // beat is offered: before the release (0), at it (1) or at the edge after
+  // it (2). With [22] set, rst_n falls only in a cycle with in_tready high and
+  // a word on col_valid, within 4096 cycles. Every edge of the reset sees a
+  // beat offered.
+  task automatic reset_block(input int low_cycles, input int offered_seg, input logic [31:0] timing);
+    real fall;
+    real rise;
+    int  waited;
+    fall = timing[9:0] != 0 ? timing[9:0] / 1000.0 : 0.37;
+    rise = timing[19:10] != 0 ? timing[19:10] / 1000.0 : 0.37;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(fall * period_ns);
+      waited++;
+    end while (timing[22] && !(in_tready === 1'b1 && col_valid !== '0) && waited < 4096);
+
+    // Ports as they stood just before the fall
+    if (in_tready === 1'b1)
+      resets_ready++;
+    if (col_valid !== '0)
+      resets_valid++;
+    $display("rst_n falls at %0.3f of cycle %0d with in_tready %b, col_valid %h", fall, cycle, in_tready, col_valid);
+
     rst_n = 1'b0;
     rst_released = 1'b0;
+    if (!in_tvalid)
+      drive_filler();
     phase++;
     if (phase >= phases)
       fail("reset beyond the case's phases");
     for (int c = 0; c < COLS; c++)
       received[c] = 0;
     restart_seg = offered_seg;
+    restart_mode = int'(timing[21:20]);
     restart_cycle = cycle + low_cycles;
     restart_armed = 1'b1;
     fork
       begin
         do @(posedge clk); while (cycle != restart_cycle);
-        #(0.37 * period_ns);
-        rst_n = 1'b1;
+        #(rise * period_ns);
+            rst_n = 1'b1;
         rst_released = 1'b1;
+        release_open = test_mode ? 2 : 4;
+        release_late = rise < 0.1 || rise > 0.9;
+        release_edge = 1;
+        if (restart_mode == 1)
+          offer_at_release();
       end
     join_none
   endtask
@@ -699,12 +885,12 @@ module wdb_tb;
           if (!checkpoint_reached(a, 1'b1))
             fail($sformatf("columns do not hold exactly the words of checkpoint %0d", a));
         OP_RST:
-          reset_block(a, b);
+          reset_block(a, b, c);
         OP_WAIT_RST:
           while (!rst_released)
             @(posedge clk);
         OP_CFGRST:
-          cfg_reset(a, b[11:0]);
+          cfg_reset(a, b[11:0], c);
         OP_GLITCH: begin
           glitch = 1'b1;
           #(real'(a));
@@ -750,6 +936,20 @@ module wdb_tb;
           @(negedge clk);
           test_mode = a[0];
         end
+        OP_RST_COVER: begin
+          $display("rst_n fell %0d times with in_tready high and %0d times with col_valid high",
+                   resets_ready, resets_valid);
+          if (resets_ready < a || resets_valid < b)
+            fail($sformatf("rst_n must fall at least %0d times with in_tready high and %0d times with col_valid high",
+                           a, b));
+        end
+        OP_INGRESS: begin
+          $display("ingress: %0d stalled cycles, %0d after a beat taken, longest run %0d beats",
+                   ingress_stalls, ingress_drops, ingress_longest);
+          if (ingress_stalls < a || ingress_drops < b || ingress_longest < c)
+            fail($sformatf("ingress must see at least %0d stalled cycles, %0d after a beat taken and a run of %0d beats",
+                           a, b, c));
+        end
         default:
           fail($sformatf("unknown script operation %h at line %0d", op, pc));
       endcase
@@ -786,6 +986,7 @@ module wdb_tb;
     repeat (20) @(posedge clk);
     #(0.37 * period_ns);
     rst_n = 1'b1;
+    release_edge = 1;
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     repeat (2) @(posedge cfg_clk);
