@@ -48,7 +48,10 @@ and hold also at the fast corner. These are the targets.
    * - Staging read to column port
      - At most 5 cycles without contention
    * - Size
-     - About 111,000 placed cells and 28 SRAM macros
+     - About 175,000 synthesized cells (first estimate 111,000) and 28 SRAM
+       macros
+   * - Outline
+     - Partition at most 19,000 um2, top at most 180,000 um2
 
 2 Levels and units
 ==================
@@ -67,13 +70,16 @@ The design has two levels, each signed off on its own.
      - ``wdb_dec``
      - ``u_dec0`` to ``u_dec3``
      - VDD_DEC
-     - 24,000 each
+     - 36,000 each (first estimate 24,000)
    * - ``wdb``
      - ``wdb``
      - one
      - VDD
-     - 15,000 of its own
+     - 30,000 of its own (first estimate 15,000)
 
+Each level's ``cells`` setting in its sign-off limits is 32,000 (partition)
+and 40,000 (top). The size check allows 1.5 times the setting, 48,000 and
+60,000, which leaves room for the clock tree, hold buffers and repair.
 The units, in data-flow order, are listed below. Every kit cell stands behind a
 wrapper: ``wdb_sram_256x128``, ``wdb_sram_256x64`` and ``wdb_sram_256x32`` for
 the SRAMs, ``wdb_cg`` for the clock gate (ICGx1 with its SE pin on the test
@@ -86,10 +92,13 @@ synchronizers and ``wdb_clamp`` for the clamp cells.
    * - Unit
      - Level
      - Function
+   * - ``wdb_inslice``
+     - top
+     - AXI4-Stream slave, register slice beside the ingress pins
    * - ``wdb_ingress``
      - top
-     - AXI4-Stream slave, 256-entry FIFO in two 256x128 SRAMs with a bypass
-       while empty, skid buffers on both sides
+     - 256-entry FIFO in two 256x128 SRAMs with a bypass while empty, skid
+       buffers on both sides
    * - ``wdb_split``
      - top
      - Chunk parser, beat bus, lane beat credits, column order holds, quiet
@@ -128,15 +137,35 @@ carries at most 256 bits per cycle, of which one beat in 17 is a chunk header,
 so at most 241 bits per cycle of payload reach the lanes. Four partitions of
 ``LANES`` lanes need ``48 * LANES`` bits per cycle at 12-bit codes, which is
 192 at 4 lanes, 240 at 5 and 288 at 6. Six lanes cannot be fed, and five
-leave no room for descriptors and padding. ``LANES`` is set to the allowed
-value whose total placed cell count comes nearest 111,000. The counts for each
-candidate are in the run records.
+leave no room for descriptors and padding. ``LANES`` is 4, because only four
+lanes in each of four partitions give the required 16 lanes and 28 SRAMs. The
+first estimate of 111,000 placed cells was too low: four lanes synthesize to
+about 36,000 cells a partition (each lane holds about 1,600 flops of codebook
+limits, offsets and bit buffer), and the top to about 30,000, so the block is
+about 175,000 cells before the clock tree and repair. The counts for 3, 4 and 5
+lanes are in the run records.
 
 3 Data path
 ===========
 
 3.1 Ingress and splitter
 ------------------------
+
+The ingress port is registered in the north strip, beside its pins, by the
+register slice ``wdb_inslice``. Its main register takes ``in_tdata`` and
+``in_tlast`` at every edge at which ``in_tready`` is high, so no logic stands
+between a data pin and its flop, and a skid register keeps a beat that the
+ingress buffer could not take. ``in_tready`` is a flop output, gated only by
+the port's reset gate of section 5. The slice holds two beats and passes one
+beat per cycle while the buffer takes one per cycle. The wire from the slice
+south over the partitions to the buffer in the band has a cycle of its own,
+and so does the buffer's ready on its way back, which is why the buffer keeps
+its own input skid register. In the top's first sign-off run the port was
+registered in the band, and 101 ``in_tdata`` bits missed setup at SS by up to
+107 ps, since the 450 ps input delay left too little of the cycle for 180 um
+of wire and the skid mux. The slice adds one cycle to the ingress latency. A
+beat accepted at edge ``n`` enters the buffer at edge ``n+1`` and, while the
+buffer is empty, is offered to the splitter from edge ``n+2``.
 
 The ingress buffer stores each beat across both 256x128 SRAMs at one address,
 so a cycle is either a write or a read and data that passes through the SRAMs
@@ -250,7 +279,8 @@ macro whose clock runs every cycle already counts
 lane tables the Liberty figure alone is 0.82 mW above the 2 mW that the
 requirement counts, and nothing can be subtracted, so the lane tables are
 counted at 2.82 mW each. The IR-drop load is therefore 13.1 mW above the
-requirement's count over the 16 lane tables, which errs on the safe side.
+requirement's count over the 16 lane tables (3.3 mW a partition), which is
+kept as margin in the IR-drop figures.
 
 5 Clocks, resets and modes
 ==========================
@@ -273,18 +303,92 @@ The block has two clocks and a reset for each, and generates no clock.
      - 10 ns, asynchronous to ``clk``
      - ``wdb_regs`` and its half of ``wdb_cdc``
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous active-low inputs. Each enters a
-reset synchronizer whose flops assert asynchronously. Its output gates the
-handshake outputs of its domain (``in_tready``, ``col_valid``, ``reg_ack``)
-directly and feeds a pipelined register tree that carries a synchronous reset
-to every other flop, since ASAP7 has no scan flop with an asynchronous reset.
-The ``clk`` synchronizer's second stage has six parallel copies: one for the
-register tree, one beside ``in_tready`` on the north edge and one for each
-group of four columns on the south edge. A single copy put some 300 um of wire
-on every handshake output path. The copies sample the same first stage, so
-they release in the same cycle unless the first stage resolves late, when one
-may release a cycle after another. Each copy only gates outputs, so that
-order is free.
+``rst_n`` and ``cfg_rst_n`` are asynchronous active-low inputs. Each enters
+two-flop reset synchronizers (``wdb_rstsync``) that assert asynchronously and
+release on the second rising edge of their clock. In the clk domain a
+pipelined register tree carries a synchronous reset from a synchronizer of its
+own to every other flop, since ASAP7 has no scan flop with an asynchronous
+reset.
+The tree has one root flop and one leaf flop beside each unit and each port
+group, so every unit leaves reset on the same edge.
+
+No port may accept a transfer while the logic behind it is in reset, so the
+handshake outputs (``in_tready``, ``col_valid``, ``reg_ack``) must be low from
+the edge at which their reset asserts. The clk ports are up to 300 um apart,
+and a single flop cannot reach all of them within the 0.42 ns that the 550 ps
+output delay and the uncertainty leave. Each port group therefore has a
+synchronizer of its own placed beside its port registers, and its gate is
+that synchronizer's output ANDed with the reset leaf of the logic behind the
+port. The synchronizer closes the port when ``rst_n`` asserts, before the
+reset has passed the tree, and the leaf holds it closed until that logic
+leaves reset, also when two synchronizers' first stages resolve a cycle
+apart. Copies that sample the output of one shared second stage were not
+used, because they assert a cycle after ``rst_n``. A beat offered at the first
+edge of the reset would then be accepted while the logic behind the port is
+being reset, and lost. Nor may one first stage feed several second stages,
+since the reset scheme lets every stage but the last feed only the next flop.
+
+The reset synchronizers and leaves are listed below. Every chain of
+``u_rstsync`` is a first stage ``first[i]`` feeding only its second stage
+``second[i]``, and the flow finds them by these names.
+
+.. list-table:: Reset synchronizers and leaves
+   :header-rows: 1
+
+   * - Port group
+     - Synchronizer
+     - Reset leaf
+     - Gates
+     - Placement
+   * - Reset tree
+     - ``u_rstsync`` chain 0
+     - ``rst_root_n`` (root)
+     - none
+     - free
+   * - Ingress
+     - ``u_rstsync`` chain 1
+     - ``rst_inslice_n``
+     - ``in_tready``
+     - north strip, beside ``in_tready``
+   * - Column group ``g`` (0 to 3)
+     - ``u_rstsync`` chain ``g+2``
+     - ``rst_col_n[g]``
+     - ``col_valid[4g+3:4g]``
+     - south edge, under the group's pins
+   * - Register port
+     - ``u_cfg_rstsync``
+     - none, the synchronizer resets ``wdb_regs``
+     - ``reg_ack``
+     - west end of the band
+
+The other leaves (``rst_ingress_n``, ``rst_split_n``, ``rst_mcast_n``,
+``rst_cbstore_n``, ``rst_pwrseq_n``, ``rst_cdc_n``) stand beside their units.
+The column group's leaf resets the group's column output registers. After
+``rst_n`` rises, the clk side is released in the order of the next table, in
+which edge 1 is the first rising clk edge at which ``rst_n`` is high. When the
+synchronizers' first stages resolve late, each step moves one edge later.
+
+.. list-table:: Release after rst_n
+   :header-rows: 1
+
+   * - Edge
+     - Released
+   * - 2
+     - Synchronizer outputs
+   * - 3
+     - Tree root
+   * - 4
+     - Every leaf, the port gates, ``in_tready``
+   * - 5
+     - First edge at which the units leave their reset state and a beat can
+       be accepted
+
+In test mode the synchronizers pass ``rst_n`` through, so the root follows
+``rst_n`` at edge 1 and the leaves and port gates at edge 2. On the cfg_clk
+side the synchronizer's output is both the reset of ``wdb_regs`` and the gate
+of ``reg_ack``, so the port and its logic leave reset together, on the second
+cfg_clk edge.
+
 A partition's reset is the AND of the top's synchronized reset and the
 sequencer's partition reset, driven from a top flop, and is registered again
 at the partition's pin.
@@ -353,7 +457,10 @@ banks stand near the south edge, between the output queue and the lanes. Every
 signal pin is on the south edge. Signal routing uses M1 to M6, with a third of
 the M6 tracks kept free in horizontal bands and left open in the abstract for
 the top's ingress and codebook buses. The grid is on M1, M2, M5 and M6, with the
-power pins on M6.
+power pins on M6. Inside an M6 band the rails are fed only through the M5
+straps, so these stand every 2.88 um (0.12 um wide, 0.072 um apart). The two
+lane tables of each edge stand six M4 tracks (0.288 um) apart, so that the
+router can reach the lowest data pin of the upper table.
 
 The core is derived from the first synthesis of the committed RTL as the next
 table shows. The synthesized cells take 5,204 um2, the swap to scan flops adds
@@ -381,24 +488,31 @@ repair are allowed 12% (704 um2), and the six macros take 2,809 um2. The sum,
 
 The partition holds about 50% more cells than the first estimate of 24,000,
 so four partitions and their channels need about 499 um of die width instead
-of 440 um.
+of 440 um. The outline, 18,802 um2, is within the goal of 19,000 um2.
 
 7.2 Top
 -------
 
-The die is 498.96 x 352.89 um, wider and taller than the first estimate of
-440 x 310 um because each partition's outline is 112.32 x 167.40 um. A north
-strip about 8 um tall holds the ingress port buffers. The four partitions stand in a row below it, wholly in the north
-half, and the south band lies below the midline, about 146 um tall. Every
-channel between partitions, band and die edge is at most 12 um.
+The die is 498.96 x 352.89 um (176,078 um2, within the goal of 180,000 um2),
+wider and taller than the first estimate of 440 x 310 um because each
+partition's outline is 112.32 x 167.40 um. A north
+strip about 8 um tall holds the ingress port buffers, the register slice and
+the ingress port's synchronizer and reset leaf. The four partitions stand in a row below it, wholly in the north
+half, and the south band lies below the midline. The band is 167.40 um
+tall (0 to 167.40 um), the channel above it 9.99 um, the partitions stand
+from 177.39 to 344.79 um, and the north strip is 8.10 um tall. Every channel
+between partitions, band and die edge is at most 12 um.
 
 The ingress SRAMs and master codebook SRAMs stand at the center of the band,
 below the middle channel, with the splitter and codebook store beside them.
+Each ingress SRAM stands six M4 tracks above the codebook SRAM under it. Top
+pins on M5 keep off the tracks of the grid's M5 straps.
 Each partition's receive queue, beat-bus control registers and clamps stand
 under it. The shared beat data register is placed where global placement puts
 it, between the splitter and the partitions.
-The column output registers stand under their pins along the south edge, and
-the register file, crossing and sequencer at the west end.
+The column output registers stand under their pins along the south edge,
+each group of four columns with its synchronizer and reset leaf, and the
+register file, crossing and sequencer at the west end.
 
 Signal routing goes to M7, which is used only for via stacks into the
 partitions' M6 pins and for the ingress bus, which runs south over the
@@ -439,8 +553,13 @@ The requirement allows 3% of the supply at 1.25 times the power of the
 sustained decode run. Static drop is linear in current, so this is 2.4% at the
 run's own power. The drops of the two levels add on VDD_DEC: the top's drop
 from bump to partition pin and the partition's own drop from its M6 pins to its
-cells. The partition is fed from its whole M6 grid and its own drop is small,
-so it takes 0.3% and the top takes 2.1%, for VDD and VDD_DEC each.
+cells. The shares are 1.0% for the partition and 1.4% for the top, on each
+rail. The first full pass measured 0.87% (VDD) and 1.02% (VSS) inside the
+partition and 0.76% (VDD), 1.22% (VDD_DEC) and 0.87% (VSS) at the top, so a
+partition share of 0.3%, first planned, could not be met with a third of M6
+given to the top. The partition grid aims at 0.9% to keep margin. The load
+counts the lane tables at 2.82 mW each, 3.3 mW a partition above the
+requirement's count (section 4.1).
 
 8.3 Timing
 ----------

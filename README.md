@@ -73,7 +73,14 @@ than the 111,000 cells first estimated. The top's own size is 28,007 cells
 against a check of 30,000 (`wdb_size_2`).
 
 The RTL is frozen at commit `33fef78` (RTL and testbench). From here on, an
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. Changes
+after the freeze:
+
+| Change | Reason |
+|---|---|
+| Ingress register slice (`wdb_inslice`) in the north strip, registered `in_tready`, one more cycle of ingress latency | `wdb_signoff_1`: 101 `in_tdata` inputs miss setup by up to 107.4 ps with the first register in the band |
+| One reset synchronizer chain and one reset leaf for each handshake port group, each port gated by both | `wdb_signoff_1`: the clk synchronizer's first stage fed six second stages, which the reset scheme forbids; `in_tready` -7.7 ps and port register skew 194 ps from the shared copy |
+| Top flops keep the RTL polarity (flow setting, no RTL change) | `wdb_signoff_1`: the comparison with the RTL failed on 6,952 register next states stored inverted |
 
 ## Tools
 
