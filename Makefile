@@ -150,12 +150,19 @@ ci-place: dec-place
 check-plan: dec-place
 	openroad -exit -no_splash -python scripts/check_plan.py $(DEC_BUILD)/place.odb $(DEC_CONFIG)
 
+# The floorplan check on a copy with two lane tables abutted must fail
+.PHONY: check-plan-selftest
+check-plan-selftest: dec-place
+	SELFTEST_OUT=build/checks/selftest CHECK_DEC_PLACED=$(DEC_BUILD)/place.odb \
+	  CHECK_DEC_CONFIG=$(DEC_CONFIG) bash scripts/checks_selftest.sh plan
+
 # Early sign-off check of the placed partition
 .PHONY: dec-early
 dec-early: dec-place
 	signoff run signoff/wdb_dec.toml --early $(DEC_BUILD)/place.odb --out build/signoff/wdb_dec.early
 
 -include flow/wdb/rules.mk
+-include handoff/rules.mk
 -include tests/scan/rules.mk
 -include tests/xsim/rules.mk
 -include scripts/checks.mk

@@ -2,7 +2,8 @@
 # check_faults.tcl  Faulty database copies for the own checks' selftest
 # =============================================================================
 # FAULT names the fault: slvt swaps every cell that has an SLVT twin to it,
-# east moves u_dec1 3 um east, south moves u_dec0 10 um south.
+# east moves u_dec1 3 um east, south moves u_dec0 10 um south, abut moves
+# the lower west lane table up against the upper one.
 read_db $::env(FAULT_DB)
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -40,6 +41,18 @@ switch $::env(FAULT) {
   }
   south {
     move u_dec0 0.0 -10.0
+  }
+  abut {
+    set upper [$block findInst {g_lane\[1\].u_lane/u_table/u_macro}]
+    set lower [$block findInst {g_lane\[0\].u_lane/u_table/u_macro}]
+    if {$upper eq "NULL" || $lower eq "NULL"} {
+      error "check_faults: lane tables 0 and 1 not found"
+    }
+    set gap [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+    if {$gap < 0} {
+      error "check_faults: lane table 0 is not below lane table 1"
+    }
+    move [$lower getName] 0.0 [expr {double($gap) / $dbu}]
   }
   default {
     error "check_faults: no fault named $::env(FAULT)"

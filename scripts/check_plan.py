@@ -120,6 +120,23 @@ def main():
           f"{len(macros) - len(wrong)} of {len(macros)} macros have their pins towards the core"
           + (f"; away: {', '.join(wrong)}" if wrong else ""))
 
+    # Macro spacing: stacked macros keep at least one row apart, so that the
+    # router can reach the pins along their facing edges
+    row_height = min(row.getSite().getHeight() for row in block.getRows())
+    close = []
+    for i, first in enumerate(macros):
+        a = first.getBBox()
+        for second in macros[i + 1:]:
+            b = second.getBBox()
+            gap_x = max(b.xMin() - a.xMax(), a.xMin() - b.xMax())
+            gap_y = max(b.yMin() - a.yMax(), a.yMin() - b.yMax())
+            if max(gap_x, gap_y) < row_height:
+                close.append(f"{first.getName()} and {second.getName()} "
+                             f"{um(max(gap_x, gap_y), dbu):.3f} um apart")
+    check("macro spacing", len(macros) > 1 and not close,
+          f"{len(macros)} macros, {len(close)} pairs closer than one row ({um(row_height, dbu):.3f} um)"
+          + (f"; {'; '.join(close[:4])}" if close else ""))
+
     # Signal pins on the south edge
     off_edge = []
     signal_pins = 0

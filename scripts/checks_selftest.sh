@@ -3,7 +3,7 @@
 # checks_selftest.sh  Own checks and flat timing on bad inputs
 # =============================================================================
 # Run from the repository's root by the selftest targets of scripts/checks.mk,
-# as "checks_selftest.sh own" or "checks_selftest.sh flat". Each case must
+# as "checks_selftest.sh own", "flat" or "plan". Each case must
 # fail, and fail for its own reason.
 set -u
 out=$SELFTEST_OUT
@@ -90,8 +90,13 @@ END
     expect_fail flat_negative_slack "^FAIL hold in func at fast" \
         python3 scripts/flat_summary.py "$out/func_fast.txt"
     ;;
+plan)
+    fault abut "$CHECK_DEC_PLACED"
+    expect_fail plan_abutting_macros "^FAIL macro spacing:.*0.000 um apart" \
+        openroad -exit -no_splash -python scripts/check_plan.py "$out/abut.odb" "$CHECK_DEC_CONFIG"
+    ;;
 *)
-    echo "usage: checks_selftest.sh own|flat"
+    echo "usage: checks_selftest.sh own|flat|plan"
     exit 2
     ;;
 esac

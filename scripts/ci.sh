@@ -38,6 +38,7 @@ function_checks() {
 flow_checks() {
     step wdb_dec_place make ci-place
     step wdb_dec_plan make check-plan
+    step wdb_dec_plan_selftest make check-plan-selftest
     step wdb_dec_scan_sim make scan-sim-dec
     step signoff_wdb_dec_early signoff_partial signoff/wdb_dec.toml --early build/wdb_dec/place.odb --out "$out/early/wdb_dec"
     step wdb_synth make build/wdb/partition/wdb_dec.lef wdb-synth
@@ -70,4 +71,4 @@ for result in "$out"/result/*; do
     fi
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -ge 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -ge 14 ]

@@ -78,6 +78,14 @@ export MAX_ROUTING_LAYER     = M6
 # Placement
 # =============================================================================
 export PLACE_DENSITY         = 0.60
+
+# Repair at placement, after the tree and at global route works on estimated
+# wires. Routed and extracted, the first run's nets came out up to 22% slower
+# in transition than the 0.32 ns limit that repair had met (208 pins over, the
+# worst an 85-load select net of lane 1), so repair aims 25% below the slew
+# limit and 20% below the capacitance limits.
+export SLEW_MARGIN = 25
+export CAP_MARGIN  = 20
 export POST_GLOBAL_PLACE_TCL = flow/wdb_dec/place.tcl
 export POST_DETAIL_PLACE_TCL = flow/wdb_dec/detail_place.tcl
 
@@ -91,6 +99,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/wdb_dec/pre_cts.tcl
 export POST_CTS_TCL           = flow/wdb_dec/cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# Setup repair aims 20 ps above zero, and hold repair never takes a path
+# below that margin, so no hold buffer lands on a setup-critical path.
+export SETUP_SLACK_MARGIN     = 20
 
 # A tree of one buffer size, large enough for the M5 wire between clusters
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

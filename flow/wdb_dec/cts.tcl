@@ -17,6 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(DEC_SDC_FILE)
 estimate_parasitics -placement
 
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -45,9 +45,14 @@ if {[llength $tables] != 4} {
 }
 lassign [macro_size fakeram7_256x32] table_w table_h
 
+# Stacked tables keep six M4 tracks apart. Abutted, the router left M4
+# spacing markers where the upper table's lowest data pin wire met the
+# lower table's edge.
+set table_gap 0.288
+
 foreach name $tables lane {0 1 2 3} {
   set row [expr {$lane % 2}]
-  set y [on_pitch [expr {$core_y1 - (2 - $row) * $table_h}]]
+  set y [on_pitch [expr {$core_y1 - (2 - $row) * $table_h - (1 - $row) * $table_gap}]]
   if {$lane < 2} {
     place_macro -macro_name $name -location [list $core_x0 $y] -orientation MY
   } else {

@@ -34,11 +34,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Rails on M1 and M2, vertical M5 straps everywhere and horizontal M6 straps
 # between the bands. The M6 straps are the block's supply pins.
+#
+# Inside an M6 band the supply reaches the rails only along the M5 straps, up
+# to 9 um from the nearest M6 strap. With 0.12 um straps every 4.32 um the
+# first run dropped 1.02% on VSS there, against 0.2% between the bands, so
+# the M5 straps stand every 2.88 um instead, 1.5 times the metal, which also
+# shortens the rails' run to a strap.
 set strap_pitch 4.32
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.08
 
 set edges [concat 0 $bands $core_h]
 foreach {low high} $edges {
