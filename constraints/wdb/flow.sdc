@@ -6,8 +6,8 @@
 set ::flow_scan_free 1
 source constraints/wdb/func.sdc
 
-# scan_en changes only at the 10 ns shift clock, where the tester takes half
-# the period. Its input delay here gives its tree the same 5 ns against the
+# scan_en and test_mode change only at the 10 ns shift clock, where the
+# tester takes half the period. Its input delay here gives its tree the same 5 ns against the
 # 1 ns clock. The hold bound stays at zero.
-set_input_delay {*}$clk_ref -max -4000 [get_ports scan_en]
-set_input_delay {*}$clk_ref -min 0     [get_ports scan_en]
+set_input_delay {*}$clk_ref -max -4000 [get_ports {scan_en test_mode}]
+set_input_delay {*}$clk_ref -min 0     [get_ports {scan_en test_mode}]

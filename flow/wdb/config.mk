@@ -111,6 +111,11 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY              = 0.55
 export GPL_TIMING_DRIVEN          = 0
 export GPL_ROUTABILITY_DRIVEN     = 1
+
+# Repair aims 25% under the slew limit and 20% under the capacitance limits,
+# as in the partition, since routed wires come out slower than estimated
+export SLEW_MARGIN = 25
+export CAP_MARGIN  = 20
 export POST_GLOBAL_PLACE_TCL        = flow/wdb/place.tcl
 export POST_DETAIL_PLACE_TCL        = flow/wdb/detail_place.tcl
 
@@ -124,6 +129,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/wdb/pre_cts.tcl
 export POST_CTS_TCL           = flow/wdb/cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 20
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
 # =============================================================================

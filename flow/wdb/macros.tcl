@@ -54,7 +54,10 @@ set east_x  [expr {$west_x + $sram_w}]
 # (DRT-0419), and detailed routing found no path to some (DRT-0255).
 set m4_pitch [um 0.048]
 set base_y  [expr {($::plan(sram_base_rows) * $::plan(row) / $m4_pitch) * $m4_pitch}]
-set upper_y [expr {$base_y + [[$master_0 getMaster] getHeight]}]
+# The ingress SRAMs stand six M4 tracks above the codebook SRAMs. Abutted,
+# the router left M4 spacing markers where an ingress SRAM's lowest read-data
+# pin wire met the codebook SRAM's top edge.
+set upper_y [expr {$base_y + [[$master_0 getMaster] getHeight] + 6 * $m4_pitch}]
 
 place_fixed $master_0     $west_x $base_y  R0
 place_fixed $master_1     $east_x $base_y  MY

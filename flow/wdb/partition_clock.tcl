@@ -107,7 +107,7 @@ proc clock_chain_build {block master name tap driver pin count} {
   set input $tap
   for {set index 0} {$index < $count} {incr index} {
     set fraction [expr {double($index) / $count}]
-    set inst [odb::dbInst_create $block $master "${name}_clock_$index"]
+    set inst [odb::dbInst_create $block $master "${name}_clock_buffer_$index"]
     $inst setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
@@ -128,6 +128,33 @@ proc clock_chain_remove {chain pin} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
+}
+
+# Pads: small buffers between the chain's end and the pin
+set ::partition_clock_pad BUFx2_ASAP7_75t_L
+
+proc clock_pad_insert {block master name pin index} {
+  set input [$pin getNet]
+  $pin disconnect
+  lassign [list [[$pin getBBox] xMin] [[$pin getBBox] yMin]] x y
+  set inst [odb::dbInst_create $block $master "${name}_clock_pad_buffer_$index"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block "${name}_clock_pad_$index"]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $pin connect $output
+  return $inst
+}
+
+proc clock_pad_remove {inst pin} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $pin connect $input
 }
 
 proc partition_clock_attach {pins port lib_file buffer} {
@@ -172,7 +199,8 @@ proc partition_clock_attach {pins port lib_file buffer} {
 
     # Tap nets ranked by the estimated arrival at the pin: the tap's own
     # arrival and a buffer stage every 60 um on the way (45 ps each in the
-    # first trial)
+    # first trial). The estimate aims a little early, since a chain that
+    # arrives early can be padded and one that arrives late cannot.
     set ranked {}
     foreach tap $taps {
       lassign $tap net driver
@@ -180,26 +208,43 @@ proc partition_clock_attach {pins port lib_file buffer} {
       lassign [[$driver getInst] getLocation] bx by
       set um [expr {(abs($bx - $px) + abs($by - $py)) / 1000.0}]
       set estimate [expr {$arrival + 45.0 * (1 + int($um / 60.0))}]
-      lappend ranked [list [expr {abs($estimate - $target)}] $net $driver $um]
+      lappend ranked [list [expr {abs($estimate - ($target - 15.0))}] $net $driver $um]
     }
     set ranked [lsort -real -index 0 $ranked]
 
-    # The first few are built and the nearest to the target kept
+    # The first few are built. The one nearest the target from below is
+    # kept; a late chain counts only where no chain arrives early.
     set best {}
     foreach candidate [lrange $ranked 0 7] {
       lassign $candidate - net driver um
       set chain [clock_chain_build $block $master $name $net $driver $iterm [expr {1 + int($um / 60.0)}]]
       clock_timing_update
       set arrival [clock_pin_arrival $name/clk]
-      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-        set best [list $arrival $net $driver [llength $chain]]
+      set score [expr {$arrival <= $target + 5.0 ? $target - $arrival : 1000.0 + $arrival - $target}]
+      if {$best eq "" || $score < [lindex $best 4]} {
+        set best [list $arrival $net $driver [llength $chain] $score]
       }
       clock_chain_remove $chain $iterm
     }
     lassign $best arrival net driver count
-    clock_chain_build $block $master $name $net $driver $iterm $count
-    puts [format "partition_clock: %s clk from %s through %d buffers, %.1f ps (target %.1f)" \
-            $name [$net getName] $count $arrival $target]
+    set chain [clock_chain_build $block $master $name $net $driver $iterm $count]
+
+    # Small buffers beside the pin bring an early chain up to the target
+    set pad_master [[ord::get_db] findMaster $::partition_clock_pad]
+    set pads 0
+    while {$arrival < $target - 5.0 && $pads < 8} {
+      set pad [clock_pad_insert $block $pad_master $name $iterm $pads]
+      clock_timing_update
+      set padded [clock_pin_arrival $name/clk]
+      if {$padded - $target > $target - $arrival} {
+        clock_pad_remove $pad $iterm
+        break
+      }
+      set arrival $padded
+      incr pads
+    }
+    puts [format "partition_clock: %s clk from %s through %d buffers and %d pads, %.1f ps (target %.1f)" \
+            $name [$net getName] $count $pads $arrival $target]
   }
   clock_timing_update
 }

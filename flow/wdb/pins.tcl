@@ -36,6 +36,30 @@ proc put {name layer x y} {
 proc m5_track {x} { return [expr {(($x - [um 0.012]) / [um 0.048]) * [um 0.048] + [um 0.012]}] }
 proc m4_track {y} { return [expr {(($y - [um 0.012]) / [um 0.048]) * [um 0.048] + [um 0.012]}] }
 
+# The grid's M5 strap pairs (pdn.tcl: 0.312 um every 5.4 um, the first
+# strap centred 0.3 um past the core edge) run to within 0.3 um of the die
+# edge. A pin on their tracks left the router 190 markers for its first 12
+# passes, so an M5 pin moves east to the next track clear of a strap by
+# 0.06 um.
+proc m5_clear {x} {
+  set pitch [um 5.4]
+  set start [expr {$::plan(core_x0) + [um 0.3] - [um 0.06] - [um 0.06] - [um 0.012]}]
+  set width [expr {[um 0.312] + 2 * [um 0.06] + [um 0.024]}]
+  while {$x >= $start && ($x - $start) % $pitch < $width} {
+    incr x [um 0.048]
+  }
+  return $x
+}
+
+# Pins of a group every step from x, each on a clear track
+proc m5_row {names x step y} {
+  foreach name $names {
+    set x [m5_clear $x]
+    put $name M5 $x $y
+    incr x $step
+  }
+}
+
 # =============================================================================
 # North edge: ingress
 # =============================================================================
@@ -45,10 +69,7 @@ set north [concat [lrange [bits {in_tdata*}] 0 127] [bits in_tvalid] [bits in_tr
   [bits in_tlast] [lrange [bits {in_tdata*}] 128 255]]
 set pitch [um 0.192]
 set x [m5_track [expr {$::plan(mid_x) - ([llength $north] - 1) * $pitch / 2}]]
-foreach name $north {
-  put $name M5 $x $::plan(die_h)
-  incr x $pitch
-}
+m5_row $north $x $pitch $::plan(die_h)
 
 # =============================================================================
 # South edge: columns
@@ -65,10 +86,7 @@ for {set c 0} {$c < 16} {incr c} {
     [lrange $col_data [expr {64 * $c + 32}] [expr {64 * $c + 63}]]]
   set centre [expr {$::plan(die_w) * (2 * $c + 1) / 32}]
   set x [m5_track [expr {$centre - ([llength $group] - 1) * $pitch / 2}]]
-  foreach name $group {
-    put $name M5 $x 0
-    incr x $pitch
-  }
+  m5_row $group $x $pitch 0
 }
 
 # =============================================================================

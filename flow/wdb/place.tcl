@@ -104,9 +104,7 @@ proc loading_flops {net {depth 2}} {
 # =============================================================================
 # Register file, crossing and sequencer
 # =============================================================================
-# At the west end of the band, beside their pins. The clk reset synchronizer
-# stays free: its output gates in_tready on the north edge and col_valid along
-# the south edge.
+# At the west end of the band, beside their pins
 set west {}
 foreach inst [$block getInsts] {
   if {[regexp {^(u_regs|u_cdc|u_pwrseq|u_cfg_rstsync)\.} [plain_name $inst]]} {
@@ -189,12 +187,13 @@ for {set c 0} {$c < 16} {incr c} {
 }
 
 # =============================================================================
-# Port enables
+# Ingress slice and port enables
 # =============================================================================
-# The clk reset synchronizer's second stage has a copy for the ingress
-# handshake and one for each group of four columns. Each copy, with the
-# test-mode bypass behind it, stands beside the gates it enables, so that the
-# long wire lies on the full-cycle path from the first stage.
+# Each handshake port group has a reset synchronizer chain and a reset leaf of
+# its own, which stand with the test-mode bypass and the gate behind them
+# beside the port's registers. The ingress register slice stands in the north
+# strip under the ingress pins, so that the ports' paths are short stubs and
+# the wire to the band gets a cycle of its own.
 proc forward_cells {inst depth} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -212,39 +211,70 @@ proc forward_cells {inst depth} {
   return $found
 }
 
-proc port_enable_cells {copy} {
-  set flop NULL
+proc cells_matching {pattern} {
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "u_rstsync.second\\\[$copy\\\]*" [plain_name $inst]]} {
-      set flop $inst
+    if {[string match $pattern [plain_name $inst]]} {
+      lappend found $inst
     }
   }
-  if {$flop eq "NULL"} {
-    error "place.tcl: no copy $copy of the clk synchronizer's second stage"
+  if {[llength $found] == 0} {
+    error "place.tcl: no cell matches $pattern"
   }
-  return [concat $flop [forward_cells $flop 2]]
+  return $found
 }
 
-set ready [$block findBTerm in_tready]
-set cells [port_enable_cells 1]
-foreach cell [driving_flops [$ready getNet] 4 1] {
-  lappend cells $cell
-  foreach pin [$cell getITerms] {
-    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-      foreach driver [[$pin getNet] getITerms] {
-        if {[$driver isOutputSignal] && ![is_flop [$driver getInst]]} {
-          lappend cells [$driver getInst]
-        }
+# Synchronizer chain, its leaf, and the gates they drive
+proc port_enable_cells {chain leaf} {
+  set cells [concat [cells_matching "u_rstsync.first\\\[$chain\\\]*"] \
+    [cells_matching "u_rstsync.second\\\[$chain\\\]*"] [cells_matching $leaf]]
+  foreach flop [lrange $cells 1 end] {
+    lappend cells {*}[forward_cells $flop 2]
+  }
+  return $cells
+}
+
+# Combinational cells in the fan-in of a flop's data and enable pins, back to
+# the flops and ports that feed them. Synthesis flattens the slice into the
+# top, so its control logic has no instance path to find it by.
+proc fanin_cells {inst depth} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getName] in {CLK}} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set cell [$driver getInst]
+      if {[is_flop $cell] || [[$cell getMaster] getType] eq "BLOCK"} continue
+      lappend found $cell
+      if {$depth > 1} {
+        lappend found {*}[fanin_cells $cell [expr {$depth - 1}]]
       }
     }
   }
+  return $found
 }
-set pin_x [expr {([[$ready getBBox] xMin] + [[$ready getBBox] xMax]) / 2}]
-guide ready $cells [expr {$pin_x - [um 10.0]}] [expr {$::plan(core_y1) - [um 8.0]}] \
-  [expr {$pin_x + [um 10.0]}] $::plan(core_y1)
+
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match in_t* [$bterm getName]]} {
+    lappend north_pins [[$bterm getBBox] xMin] [[$bterm getBBox] xMax]
+  }
+}
+set north_x0 [expr {[tcl::mathfunc::min {*}$north_pins] - [um 2.0]}]
+set north_x1 [expr {[tcl::mathfunc::max {*}$north_pins] + [um 2.0]}]
+set cells [concat [cells_matching {u_inslice.*}] [port_enable_cells 1 {rst_inslice_n*}] \
+  [driving_flops [[$block findBTerm in_tready] getNet] 4 1]]
+foreach name {u_inslice.ready_q* u_inslice.main_valid* u_inslice.skid_valid* u_inslice.u_*_cg*} {
+  foreach flop [cells_matching $name] {
+    lappend cells {*}[fanin_cells $flop 6]
+  }
+}
+guide north $cells $north_x0 [expr {$::plan(core_y1) - $::plan(strip_h) + [um 1.0]}] \
+  $north_x1 $::plan(core_y1)
 
 for {set g 0} {$g < 4} {incr g} {
-  guide enable$g [port_enable_cells [expr {$g + 2}]] \
+  guide enable$g [port_enable_cells [expr {$g + 2}] "rst_col_n\\\[$g\\\]*"] \
     [expr {max($::plan(core_x0), $::plan(die_w) * $g / 4)}] $::plan(core_y0) \
     [expr {min($::plan(core_x1), $::plan(die_w) * ($g + 1) / 4)}] [um 20.0]
 }

@@ -92,7 +92,12 @@ $(WDB_STAMPS)/synth.done: $(WDB_STAMPS)/synth.hash
 	$(WDB_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
+# The flow's database of the netlist holds the partition's abstract as it was
+# when the netlist was read. It is read again here, so that the layout is
+# built on the abstract that the floorplan's inputs name (a top built on an
+# older abstract differs from it in the implant-layer obstructions).
 $(WDB_STAMPS)/floorplan.done: $(WDB_STAMPS)/floorplan.hash $(WDB_STAMPS)/synth.done
+	$(WDB_ORFS) do-1_synth
 	$(WDB_ORFS) do-floorplan
 	touch $@
 
