@@ -236,3 +236,213 @@ flow run that covers it. Testbench runs are named by their ``+test`` argument.
        VDD_DEC straps. VDD drop is analysed from the true VDD sites alone.
      - Top power grid and IR runs with the generated bump map
        (``wdb_signoff_1``: 192 VDD_DEC, 186 VDD and 420 VSS source points)
+
+5 Revisions after the first full pass
+=====================================
+
+Four revisions made after the first full implementation pass were reviewed by
+one reviewer who had no part in them and was given only the requirements and
+the revised specification with its interface document. They are the ingress
+register slice in the north strip, the reset gating of ``in_tready``,
+``col_valid`` and ``reg_ack``, the IR-drop shares with the partition's new M5
+strap pitch, and the top's flops in RTL polarity. Cases were worked through
+the revised text cycle by cycle and the stated budgets were recomputed. Only
+faults shown by a failing case are listed in the next table.
+
+.. list-table:: Findings on the revisions
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The FIFO holds beats and the splitter reads it at every cycle, so the
+       buffer cannot write (reads come first), while the source offers a beat
+       at every edge. Beat a lands in the buffer's input register at edge
+       k-1 and stays there. Under the usual skid rule the buffer's ready is
+       high while its skid register is empty. Beat b lands in the skid
+       register at edge k. The slice still acts on a ready from before edge
+       k, either through its own register at the end of the ready's wire
+       cycle or because the buffer's ready flop could not see b arrive on a
+       full-cycle wire. It releases beat c, which lands at edge k+1 with both
+       registers full and is lost. One input skid register covers the extra
+       wire cycle only with a stricter rule, which the specification does
+       not give.
+     - high
+     - State how many beats one ready decision must leave room for (two when
+       the slice uses the ready at the end of its wire, three when it
+       registers it again). Ready is then high only while the input register,
+       the skid register and a sure exit (bypass, or a write while the FIFO
+       is empty) can take them all, or the buffer gets skid registers to
+       match.
+     - ``workload`` and ``starve`` drop ``in_tready`` under back-to-back
+       beats, where a lost beat shows as a wrong word. Neither is stated to
+       hold the input register while the FIFO is read at every cycle, so
+       this case is not covered yet.
+   * - V2
+     - A ``CB_DATA_HI`` write with ``CB_ADDR`` at 37 is performed at clk edge
+       k and the clk side raises its acknowledge. ``rst_n`` falls 2 ns later,
+       and the crossing's leaf clears the acknowledge and the held read data
+       3 cycles after that, before any cfg_clk edge has sampled it. The cfg
+       side still holds the request, so after ``rst_n`` the clk side performs
+       the write again with ``CB_ADDR`` and the holding register reset to 0,
+       and master word 0 becomes ``{reg_wdata, 32'h0}``, although master
+       contents are stated to survive ``rst_n``. When a cfg_clk edge does
+       catch the acknowledge, ``reg_ack`` rises a cycle later with the read
+       data already cleared, so a ``CB_DATA_LO`` read returns 0. The
+       interface gives the outcome only for an access still waiting.
+     - medium
+     - Reset the crossing's clk-side acknowledge and held read data from
+       ``cfg_rst_n`` through a clk-side reset synchronizer of their own, not
+       from ``rst_n``, so that an access performed before ``rst_n`` is
+       acknowledged with its data and never performed again. Otherwise the
+       interface states both outcomes and forbids register access while
+       ``rst_n`` is asserted. Done in the second form: the interface's reset
+       table states that such an access is performed again and that no
+       register access may be in progress while ``rst_n`` asserts. The RTL
+       is unchanged.
+     - Not covered yet. ``rst`` offers beats and ``cfgrst`` resets the other
+       domain.
+   * - V3
+     - The top is planned at 30,000 cells with its flops in RTL polarity.
+       B4 sets the top's ``cells`` figure to 20,000, and the size check then
+       allows 1.5 times that, 30,000. The plan alone reaches the allowance,
+       and the clock tree, hold buffers and repair (12% in the partition's
+       floorplan) take the top to about 33,600 cells. The partition, about
+       40,300 after repair, stays under its 48,000.
+     - medium
+     - The ``cells`` figure of each level follows its plan (36,000 and
+       30,000), which keeps the allowance that B4 intended. Done: the top's
+       setting is 40,000 (size check 60,000), stated in the specification's
+       section on levels.
+     - Size check at each level
+   * - V4
+     - The die is 352.89 um tall and a partition 167.40 um, so the partitions
+       stay north of the midline (176.45 um) only with at most 9.05 um above
+       them. With the 8 um north strip their south edges stand at 177.49 um.
+       A south band about 146 um tall, as the specification states, leaves a
+       31.5 um channel below them, and the channel limit of 12 um fails.
+     - low
+     - Give the band's height as derived from the die. Its top edge must lie
+       between 165.49 um and the midline, so the band is 165.5 to 176.4 um
+       tall. Done: the floorplan gives a band of 167.40 um and a 9.99 um
+       channel, and the specification's section on the top now states them.
+     - Channel and north-half checks (floorplan check in CI)
+   * - V5
+     - The first pass measured 1.02% on the partition's VSS, above the
+       revised partition share of 1.0%. The new M5 strap pitch (2.88 um) is
+       meant to bring it to the 0.9% aim, but no run on that grid is quoted.
+     - low
+     - A partition IR run on the revised straps. Shares of 1.1% and 1.3%
+       would be met by every first-pass figure (top VDD_DEC 1.22%) without a
+       grid change.
+     - Not covered yet (partition IR run on the revised grid)
+   * - V6
+     - The shares are given at the run's own power, but the specification
+       does not say whether the sign-off IR runs load the grid at 1 or 1.25
+       times that power, nor at which load the first-pass figures were
+       taken. A partition run at 1.25 times reading 1.15% meets the share
+       (0.92% at the run's power) yet fails a limit of 1.0% read literally.
+     - low
+     - State the load of the sign-off IR runs and give each share at that
+       load (at 1.25 times, 1.25% for the partition and 1.75% for the top).
+       Done: the specification's IR budget states that the sign-off runs and
+       the shares are at the workload's own power (1x).
+     - Not covered yet
+   * - V7
+     - After ``rst_n`` every slot is unloaded and ``CB_LEN`` is 0. An opening
+       beat offered in the first cycle after ``rst_n`` is taken at edge 5 and
+       sent to its lane once the sequencer reaches ON, some 20 cycles later.
+       A ``RELOAD`` is accepted only in ON and needs 12 ``CB_LEN`` writes,
+       ``RELOAD_LANES`` and ``RELOAD`` through the crossing first, so the
+       substream always opens on an unloaded slot. The interface gives no
+       outcome for that, so the words of the first beat cannot be checked.
+     - low
+     - The splitter holds an opening beat whose slot is not loaded, which
+       keeps the first-cycle beat testable, or the interface states that no
+       substream may open on a slot before ``SLOT_MAP`` shows it loaded and
+       gives the outcome otherwise.
+     - ``rst`` offers the beat. Its decode before the reload is not covered
+       yet.
+   * - V8
+     - The interface sets the column credits to 4 with ``rst_n`` but does not
+       require the column to empty its input buffer with the same reset. A
+       column that keeps one word through ``rst_n`` frees it at edge 6 and
+       pulses ``col_credit``, which the interface allows (after a delivery,
+       neither during ``rst_n`` nor in the cycle after it). The counter
+       reaches 5, and a fifth word can be delivered into four entries.
+     - low
+     - Section 4 of the interface document states that ``rst_n`` also
+       empties every column's input buffer, which the fix of L2 assumes.
+       Done: the columns section requires it, with no credit returned for
+       the dropped entries.
+     - Not covered yet
+
+The areas in the next table were worked through without finding a fault.
+
+.. list-table:: Areas worked without a fault
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Area
+     - Case worked
+   * - Slice rate and skid
+     - A beat offered at every edge with the buffer's ready low for one
+       cycle. The slice keeps the waiting beat in its skid register, takes
+       the beat of that edge into its main register, lowers ``in_tready`` for
+       one edge and resumes. It never holds more than two beats, loses or
+       repeats none, and otherwise passes one beat per cycle.
+   * - Gates at assertion
+     - ``rst_n`` falling early in a cycle, late in it and within the output
+       path of the next edge E, with a beat offered at E. ``in_tready`` falls
+       with ``rst_n``, so the beat is refused, or in the last case counts as
+       taken before the reset and is lost with the others. Every top unit
+       enters reset at edge E+2. A beat already on the beat bus can still
+       reach a partition, which enters reset later and stays in reset under
+       the sequencer past the top's release.
+   * - Release order
+     - The ingress and root synchronizers resolving early or late in all
+       four combinations. ``in_tready`` opens after edge 4 or 5 and never
+       before the leaves of the slice and the buffer, which sit at the same
+       depth. The column gates open on the edge at which ``rst_col_n`` and
+       ``rst_mcast_n`` release, so no ``col_valid`` precedes the credit
+       counters. The ports are further apart than the stated 300 um
+       (``in_tready`` is the die's height from every ``col_valid`` pin), which
+       only strengthens the case for one synchronizer per group.
+   * - First beat after release
+     - A beat offered from edge 1 on is taken at edge 5, enters the buffer at
+       edge 6, is offered to the splitter from edge 7 and waits for ON.
+   * - Stated latencies
+     - Only the ingress latency changes, and both documents give ``n+1`` and
+       ``n+2``. The staging-to-column 5 cycles, the register access time, the
+       76-cycle lane reload and the reset table are unaffected.
+   * - Test mode
+     - Root at edge 1, leaves and gates at edge 2, first beat at edge 3, as
+       the interface states. The bypass follows the second stage, so every
+       first stage still feeds one flop.
+   * - ``cfg_rst_n`` alone
+     - Assertion while ``reg_ack`` is high, and a request raised at the first
+       cfg_clk edge after release. ``reg_ack`` falls at assertion,
+       ``wdb_regs`` leaves reset on the edge after the second, and the held
+       request completes once the clk side has ended the abandoned access.
+       Streaming is unaffected.
+   * - Scan
+     - The clk synchronizers and ``u_cfg_rstsync`` are non-scan flops whose
+       first stages feed only their second stages. The new leaves and the
+       slice's flops are top clk flops on VDD in the top's clk chains, so no
+       chain crosses a clock or power domain. The chain inversion rule (QN to
+       SI) does not depend on the top's flop polarity.
+   * - IR arithmetic
+     - 3% / 1.25 = 2.4% = 1.0% + 1.4%. 2 * 1.345 + 0.129 = 2.82 mW, 0.18 mW
+       added, 16 * 0.82 = 13.1 mW (3.3 mW a partition). Taken at the run's
+       power, the first-pass sums are 2.09% on VDD_DEC and 1.89% on VSS, so
+       2.61% and 2.36% at 1.25 times. An M5 strap pair takes 0.312 um of
+       every 2.88 um.
+   * - Sizes
+     - 9,076 * 0.0729 = 662 um2, a sum of 9,379 um2 in an 18,203 um2 core
+       (51.5%), outline 18,802 um2, M6 bands a third of the core height, die
+       176,078 um2, bumps 31, 32 and 70 from the stated origin, and
+       4 * 36,000 + 30,000 = 174,000 cells for the block.

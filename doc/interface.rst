@@ -329,7 +329,9 @@ the block, set to 4 (``COL_CREDITS``) by ``rst_n``. A delivery spends one credit
 and a ``col_credit[c]`` pulse returns one. A delivery and a pulse in the same
 cycle leave the count unchanged. The block never delivers to a column with no
 credit. A column must return each credit once, after a delivery, and must not
-pulse during ``rst_n`` or in the cycle after it.
+pulse during ``rst_n`` or in the cycle after it. The column's input buffer of
+4 entries must be emptied by the same ``rst_n``, without returning credits for
+the entries it drops.
 
 4.1 Order
 ---------
@@ -571,8 +573,13 @@ and the slot map empty, and reaches ON once ``pwr_good`` has been seen.
        low from the moment it asserts until the logic behind them has left
        reset. A
        register access waiting in the crossing is performed after it ends,
-       and ``reg_ack`` does not rise for it before then. Master SRAM and lane
-       table contents are kept, but the lanes' slots must be reloaded.
+       and ``reg_ack`` does not rise for it before then. An access that the
+       clk side has performed but whose acknowledge has not yet reached
+       ``reg_ack`` when ``rst_n`` asserts is performed again after it ends,
+       with the clk-domain registers at their reset values, so software must
+       not have a register access in progress while it asserts ``rst_n``.
+       Master SRAM and lane table contents are kept, but the lanes' slots
+       must be reloaded.
    * - ``cfg_rst_n``
      - The cfg_clk domain: ``SCRATCH`` and the register port. ``reg_ack`` is
        low from the moment it asserts. An access in progress is abandoned. A

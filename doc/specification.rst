@@ -554,7 +554,8 @@ sustained decode run. Static drop is linear in current, so this is 2.4% at the
 run's own power. The drops of the two levels add on VDD_DEC: the top's drop
 from bump to partition pin and the partition's own drop from its M6 pins to its
 cells. The shares are 1.0% for the partition and 1.4% for the top, on each
-rail. The first full pass measured 0.87% (VDD) and 1.02% (VSS) inside the
+rail, both at the run's own power (1x), which is the load of the sign-off IR
+runs: the power of the sustained workload at SS from its own activity. The first full pass measured 0.87% (VDD) and 1.02% (VSS) inside the
 partition and 0.76% (VDD), 1.22% (VDD_DEC) and 0.87% (VSS) at the top, so a
 partition share of 0.3%, first planned, could not be met with a third of M6
 given to the top. The partition grid aims at 0.9% to keep margin. The load
