@@ -277,7 +277,10 @@ faults shown by a failing case are listed in the next table.
        registers it again). Ready is then high only while the input register,
        the skid register and a sure exit (bypass, or a write while the FIFO
        is empty) can take them all, or the buffer gets skid registers to
-       match.
+       match. Done as a rule in the specification's ingress section: the
+       buffer's ready is a flop set from the next state of its input and skid
+       registers, and the slice uses it at the end of its wire without a
+       second register, so the late decision of this case does not arise.
      - ``workload`` and ``starve`` drop ``in_tready`` under back-to-back
        beats, where a lost beat shows as a wrong word. Neither is stated to
        hold the input register while the FIFO is read at every cycle, so

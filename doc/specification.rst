@@ -160,7 +160,11 @@ the port's reset gate of section 5. The slice holds two beats and passes one
 beat per cycle while the buffer takes one per cycle. The wire from the slice
 south over the partitions to the buffer in the band has a cycle of its own,
 and so does the buffer's ready on its way back, which is why the buffer keeps
-its own input skid register. In the top's first sign-off run the port was
+its own input skid register. The buffer's ready is a flop set from the next
+state of its input and skid registers, low from the edge at which a beat
+fills the last free one of them. The slice uses that flop's output at the end
+of its wire without registering it again, so a beat it sends at an edge with
+ready high always finds a free register. In the top's first sign-off run the port was
 registered in the band, and 101 ``in_tdata`` bits missed setup at SS by up to
 107 ps, since the 450 ps input delay left too little of the cycle for 180 um
 of wire and the skid mux. The slice adds one cycle to the ingress latency. A

@@ -29,3 +29,6 @@ wdb_dec_signoff_1,wdb_dec,signoff,-2.6,-2.6,5.6,0,2,,,77aea9e,first whole sign-o
 wdb_dec_eco_1,wdb_dec,eco,,,,,11262,,,77aea9e,closing ECO: 37 slew buffers, 1 resize, 79 hold buffers; incremental global route stopped after 75 min; plain global route then DRT-1231 twice; first detailed pass left 11262 violations over the whole die; stopped
 wdb_route_3,wdb,route,-30.7,-57.2,10.0,0,2,,44031,77aea9e,final partition views; partition clock pins on buffer chains after the tree; top flops 647 ps mean (was 932); 3336 hold buffers after the tree; WNS and hold at global route (col_valid[15]); 55 DRT passes in 2h55 leave 2 M4 markers beside the band SRAMs; GDS streamed
 wdb_signoff_1,wdb,signoff,-107.4,-3181,-21.0,0,2,,44031,3660385,whole top sign-off: IR 0.76/1.22/0.87% pass from the bump map; LVS and DRC (360 of 1800 windows) pass; misses: ingress inputs setup, in_tready, hold into u_dec3 at FF, 426 slew pins, port skew 194 ps, LEF VT obstructions, reset synchronizer copies
+wdb_dec_cts_3,wdb_dec,groute,38.8,0.0,10.0,0,,,,6957d82,clock gates at ICGx4 drive at most 24 flops each (149 clones) and only the root has a tree: no root delay buffers; latency 257/255 ps mean free/gated and 301 ps most at CTS (placement parasitics); 2916 hold buffers; repair margins slew 25% cap 20% setup 20 ps; M5 straps every 2.88 um; WNS and hold at global route
+wdb_place_8,wdb,place,-2368.7,-3690.4,,,,,35026,28b2112,trial on estimated partition views; revised RTL (ingress slice and per-group reset chains); slice control cone guided to the north strip; worst path the flow-only reset bypass cfg_rst_n to reg_ack (declared false in the flow with reason)
+wdb_cts_4,wdb,cts,-2284.4,-442505.4,,,,,,28b2112,trial: gates driving flops directly at the top gave 2 root delay buffers but a 9-10 deep tree (mean 630 ps) and 6256 hold buffers; slice flops clocked at about 850 ps; buffer distance 100 and a trunk tried (mean 567-577 ps); not committed

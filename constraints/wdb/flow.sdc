@@ -11,3 +11,11 @@ source constraints/wdb/func.sdc
 # 1 ns clock. The hold bound stays at zero.
 set_input_delay {*}$clk_ref -max -4000 [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_ref -min 0     [get_ports {scan_en test_mode}]
+
+# With test_mode free, the reset synchronizer's test bypass joins cfg_rst_n to
+# reg_ack through combinational cells, and the 2 ns bound from the reset pin
+# less the port's 4 ns output budget can never be met. The path exists only
+# through the bypass mux's test_mode input: in the functional modes sign-off
+# holds test_mode low by case analysis, which disables it, and in shift mode
+# the register port is timed on the shift constraints.
+set_false_path -from [get_ports cfg_rst_n] -to [get_ports reg_ack]

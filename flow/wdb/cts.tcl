@@ -11,7 +11,6 @@ set ::clock_tree_built 1
 read_sdc $::env(WDB_SDC_FILE)
 partition_clock_attach $::partition_clock_pins clk $::env(WDB_DEC_SLOW_LIB) BUFx12_ASAP7_75t_L
 
-repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
