@@ -32,3 +32,6 @@ wdb_signoff_1,wdb,signoff,-107.4,-3181,-21.0,0,2,,44031,3660385,whole top sign-o
 wdb_dec_cts_3,wdb_dec,groute,38.8,0.0,10.0,0,,,,6957d82,clock gates at ICGx4 drive at most 24 flops each (149 clones) and only the root has a tree: no root delay buffers; latency 257/255 ps mean free/gated and 301 ps most at CTS (placement parasitics); 2916 hold buffers; repair margins slew 25% cap 20% setup 20 ps; M5 straps every 2.88 um; WNS and hold at global route
 wdb_place_8,wdb,place,-2368.7,-3690.4,,,,,35026,28b2112,trial on estimated partition views; revised RTL (ingress slice and per-group reset chains); slice control cone guided to the north strip; worst path the flow-only reset bypass cfg_rst_n to reg_ack (declared false in the flow with reason)
 wdb_cts_4,wdb,cts,-2284.4,-442505.4,,,,,,28b2112,trial: gates driving flops directly at the top gave 2 root delay buffers but a 9-10 deep tree (mean 630 ps) and 6256 hold buffers; slice flops clocked at about 850 ps; buffer distance 100 and a trunk tried (mean 567-577 ps); not committed
+wdb_dec_route_3,wdb_dec,route,38.8,0.0,10.0,0,33,6303,39765,59a9532,detailed routing 1h11 on 8 threads; 33 markers in one spot beside lane 1 (one short); WNS and hold at global route
+wdb_dec_signoff_2,wdb_dec,signoff,23.8,0.0,-3.8,0,33,6303,39765,59a9532,SIGNOFF FAIL 22 pass: slew and IR now pass (0 pins over; 0.55/0.58% against 1.0%); misses: clock transition 154 ps at TT on 297 pins (gates over 60 um), hold -3.8 ps at FF on one endpoint, 33 routing markers and the LVS short they hold; own checks: insertion 321.1 ps and skew 79.5 pass, local skew 62.3 fails
+wdb_dec_cts_4,wdb_dec,cts,,,,,,,,59a9532,trial: gate groups split at 20 um (234 clones) and tree hold margin 20 ps; resizer stopped at its buffer limit after 7893 hold buffers (RSZ-0060); margin back to 10 ps

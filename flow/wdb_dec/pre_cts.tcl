@@ -22,6 +22,7 @@ set ::sram_clock_pins [sram_clock_detach]
 # nearby flops, every clone on the same clock, enable and scan enable. The
 # tree then has the clock gates and the registers as leaves of one level.
 set gate_sinks 24
+set gate_span  [expr {round(20.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 if {$gate_master eq "NULL"} {
@@ -37,6 +38,23 @@ proc clock_gate_sinks {gate} {
     }
   }
   return $sinks
+}
+
+# A group wider than span (dbu, half perimeter) is halved across its longer
+# side until none is. At 24 flops over up to 60 um, ICGx4 gave clock
+# transitions of up to 154 ps at TT, against the 60 ps limit.
+proc clock_group_split {group span} {
+  set xs [lmap sink $group {lindex $sink 0}]
+  set ys [lmap sink $group {lindex $sink 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $span || [llength $group] < 2} {
+    return [list $group]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $group]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_group_split [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [clock_group_split [lrange $sorted $half end] $span]]
 }
 
 # Groups of at most size sinks: columns across x, then runs along y
@@ -68,8 +86,11 @@ set clones 0
 foreach gate $gates {
   $gate swapMaster $gate_master
   set sinks [clock_gate_sinks $gate]
-  if {[llength $sinks] <= $gate_sinks} continue
-  set groups [clock_sink_groups $sinks $gate_sinks]
+  if {[llength $sinks] <= 1} continue
+  set groups {}
+  foreach group [clock_sink_groups $sinks $gate_sinks] {
+    lappend groups {*}[clock_group_split $group $gate_span]
+  }
   foreach group [lrange $groups 1 end] {
     set name "[$gate getName]_clone_$clones"
     set clone [odb::dbInst_create $block $gate_master $name]
@@ -93,7 +114,7 @@ foreach gate $gates {
     incr clones
   }
 }
-puts "pre_cts: [llength $gates] clock gates at ICGx4, $clones clones added, each driving at most $gate_sinks flops"
+puts "pre_cts: [llength $gates] clock gates at ICGx4, $clones clones added, each driving at most $gate_sinks flops within 20 um"
 detailed_placement
 
 # Only the clock root gets a tree; the flow reads the tree's arguments after
