@@ -74,18 +74,20 @@ awk '$1 == "PIN" && $2 == "col_valid[3]" {inside = 1}
     "$views/wdb.lef" | replace "$folder" wdb.lef
 expect pin_moved fail "PIN col_valid[3]: shapes differ" "$folder"
 
+# Every line of one pin's block that starts with a keyword, replaced
+pin_line() {
+    awk -v pin="$1" -v key="$2" -v line="$3" \
+        '$1 == "PIN" && $2 == pin {inside = 1}
+         inside && $1 == key {$0 = line}
+         $1 == "END" && $2 == pin {inside = 0} {print}' "$views/wdb.lef"
+}
+
 folder=$(shadow pin_layer)
-awk '$1 == "PIN" && $2 == "reg_ack" {inside = 1}
-     inside && $1 == "LAYER" {$0 = "      LAYER M3 ;"}
-     $1 == "END" && $2 == "reg_ack" {inside = 0} {print}' \
-    "$views/wdb.lef" | replace "$folder" wdb.lef
+pin_line reg_ack LAYER "      LAYER M3 ;" | replace "$folder" wdb.lef
 expect pin_layer fail "PIN reg_ack: shapes differ" "$folder"
 
 folder=$(shadow pin_direction)
-awk '$1 == "PIN" && $2 == "pwr_en" {inside = 1}
-     inside && $1 == "DIRECTION" {$0 = "    DIRECTION INPUT ;"}
-     $1 == "END" && $2 == "pwr_en" {inside = 0} {print}' \
-    "$views/wdb.lef" | replace "$folder" wdb.lef
+pin_line pwr_en DIRECTION "    DIRECTION INPUT ;" | replace "$folder" wdb.lef
 expect pin_direction fail "PIN pwr_en: direction INPUT in the LEF, OUTPUT in the database" "$folder"
 
 # The supply pin as the abstract writer gives it, M9 alone
