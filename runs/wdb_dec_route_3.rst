@@ -90,8 +90,19 @@ the first pass on a pin of an untouched net::
 
     [ERROR DRT-1231] Pin g_lane\[1\].u_lane/g_buffer\[1\].data_q\[98\]$_DFF_P_/SE does not have access point
 
-A second form destroys that net's wires too and routes again, up to six
-rounds; its outcome is in the next record.
+A second form destroyed that net's wires too and routed again, up to six
+rounds. Each round spent about 6 minutes in pin access on four threads and
+stopped in its first pass on a scan-enable pin of another untouched net::
+
+    round 1: DRT-1231 at g_lane[1].u_lane/g_buffer[1].data_q[98]/SE (net4326, 26 pins)
+    round 2: DRT-1231 at bs_data_q[88]/SE (net4224, 36 pins)
+
+It was stopped in its third round, to give the machine to the next
+partition run. In a fresh session the router finds no access point on some
+scan-enable pins whose wires the flow's own session had routed, so an ECO
+round on this partition needs those nets' wires rebuilt as a rule (every
+scan-enable buffer net near the changed cells), not one per failure. The
+closing ECO stays open; the scripted stage (``make dec-eco``) is unchanged.
 
 The partition then ran again from the clock tree with the grouping fix
 (``wdb_dec_route_4``).
