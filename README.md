@@ -67,10 +67,13 @@ and the four-state runs on final netlists are from the previous final
 databases (`wdb_signoff_1`) and were not run again on the new partition.
 Mutants and coverage of the revised RTL pass in CI (29 of 30 mutants).
 
-A closing ECO stage for the partition (`make dec-eco`) repairs its slew and
-setup misses on the routed database, but its detailed routing reworked the
-whole partition (11,262 violations after its first pass, `wdb_dec_eco_1`) and
-was stopped. It is kept out of the hand-off and sign-off path until it
+A closing ECO stage for the partition (`make dec-eco`) repairs timing and
+slew on the routed database, but its detailed routing reworked the whole
+partition (11,262 violations after its first pass, `wdb_dec_eco_1`). A
+second trial, rerouting only the 12 nets of the markers of
+`wdb_dec_route_3` on the flow's own guides, stopped twice on pins of
+untouched scan-enable nets that a fresh router session found no access to
+(DRT-1231). The stage is kept out of the hand-off and sign-off path until it
 converges.
 
 The partition holds about 36,000 cells where the plan estimated 24,000. The
