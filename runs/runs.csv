@@ -35,3 +35,5 @@ wdb_cts_4,wdb,cts,-2284.4,-442505.4,,,,,,28b2112,trial: gates driving flops dire
 wdb_dec_route_3,wdb_dec,route,38.8,0.0,10.0,0,33,6303,39765,59a9532,detailed routing 1h11 on 8 threads; 33 markers in one spot beside lane 1 (one short); WNS and hold at global route
 wdb_dec_signoff_2,wdb_dec,signoff,23.8,0.0,-3.8,0,33,6303,39765,59a9532,SIGNOFF FAIL 22 pass: slew and IR now pass (0 pins over; 0.55/0.58% against 1.0%); misses: clock transition 154 ps at TT on 297 pins (gates over 60 um), hold -3.8 ps at FF on one endpoint, 33 routing markers and the LVS short they hold; own checks: insertion 321.1 ps and skew 79.5 pass, local skew 62.3 fails
 wdb_dec_cts_4,wdb_dec,cts,,,,,,,,59a9532,trial: gate groups split at 20 um (234 clones) and tree hold margin 20 ps; resizer stopped at its buffer limit after 7893 hold buffers (RSZ-0060); margin back to 10 ps
+wdb_dec_route_4,wdb_dec,route,,,,0,23,6332,39818,eeb0ad4,gate groups split at 20 um (234 clones); 2727 hold buffers; detailed routing 20 passes leave 23 markers in the same spot beside lane 1
+wdb_dec_signoff_3,wdb_dec,signoff,12.7,0.0,0.5,0,23,6332,39818,eeb0ad4,SIGNOFF FAIL 23 pass: slack now passes at every mode and corner; IR 0.60%; misses: clock transition 160.3 ps at TT on 151 pins, 23 routing markers with 10 shorts (LVS 7), 4 DRC markers M4.AUX.3 in the same spot; own checks: local skew 64.0 ps fails

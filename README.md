@@ -19,11 +19,11 @@ band, column ports along the south edge.
 
 The design is **not signed off**. The partition was rebuilt with the revised
 flow (clock gates driving their flops directly, repair margins, a denser M5
-grid) and signed off again: `SIGNOFF FAIL` with 22 checks passing
-(`wdb_dec_signoff_2`). Slew, IR drop and setup now pass; the misses are 33
-routing markers in one spot beside lane 1 with the short they hold, clock
-transitions at TT under a few widely spread clock gates, and one hold
-endpoint at FF. The top's RTL and flow changes (ingress register slice, one
+grid) and signed off again: `SIGNOFF FAIL` with 23 checks passing
+(`wdb_dec_signoff_3`). Timing in every mode and corner, slew and IR drop now
+pass; the misses are 23 routing markers in one spot beside lane 1 with the
+shorts and DRC markers they hold, and clock transitions at TT under some
+clock gates. The top's RTL and flow changes (ingress register slice, one
 reset chain per port group, flops in RTL polarity, pin, SRAM and clock
 fixes) are in, but the top has not been laid out again on the new
 partition, so its figures are still those of `wdb_signoff_1`; its trial
@@ -37,24 +37,24 @@ typical only, so paths through them are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1.0 symbol per lane per cycle | 1.0006 (`bench_lane_symbols_per_cycle`) | `wdb_dec_signoff_1`, `wdb_signoff_1` |
-| `clk`, partition | 1.0 GHz at SS with OCV | setup +23.8 ps; hold at FF -3.8 ps at one endpoint (miss) | `wdb_dec_signoff_2` |
+| `clk`, partition | 1.0 GHz at SS with OCV | setup +12.7 ps, hold at FF +0.5 ps, every mode and corner met | `wdb_dec_signoff_3` |
 | `clk`, top | 1.0 GHz at SS with OCV | setup -107.4 ps on 101 ingress input endpoints (miss); -7.7 ps at `in_tready` | `wdb_signoff_1` |
-| Hold at FF | met | partition -3.8 ps at one endpoint; top -21.0 ps at `scan_in[12]` into `u_dec3` (miss) | `wdb_dec_signoff_2`, `wdb_signoff_1` |
-| Slew | 0.32 ns | partition met (worst 0.285 ns); top 426 pins over, worst 1.20 ns (miss) | `wdb_dec_signoff_2`, `wdb_signoff_1` |
-| Clock transition | 60 ps at TT | partition 154.2 ps on 297 pins (miss); top 111.8 ps on 3 pins (miss) | `wdb_dec_signoff_2`, `wdb_signoff_1` |
+| Hold at FF | met | partition +0.5 ps; top -21.0 ps at `scan_in[12]` into `u_dec3` (miss) | `wdb_dec_signoff_3`, `wdb_signoff_1` |
+| Slew | 0.32 ns | partition met; top 426 pins over, worst 1.20 ns (miss) | `wdb_dec_signoff_3`, `wdb_signoff_1` |
+| Clock transition | 60 ps at TT | partition 160.3 ps on 151 pins (miss); top 111.8 ps on 3 pins (miss) | `wdb_dec_signoff_3`, `wdb_signoff_1` |
 | Flat timing across the hierarchy | met | func SS setup -163.5 ps (ingress inputs), FF hold -15.9 ps into `u_dec3` | `make flat-timing`, `wdb_signoff_1` |
-| Detailed routing | DRC clean | partition 33 markers in one spot beside lane 1, one a short (miss); top 2 M4 markers beside the band SRAMs | `wdb_dec_route_3`, `wdb_route_3` |
-| DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition DRC pass, LVS one short (miss); top LVS and DRC pass | `wdb_dec_signoff_2`, `wdb_signoff_1` |
-| Static IR drop | 3% at 1.25x, shared 1.0% partition, 1.4% top | partition 0.55% VDD, 0.58% VSS; top 0.76% VDD, 1.22% VDD_DEC, 0.87% VSS from the bump map | `wdb_dec_signoff_2`, `wdb_signoff_1` |
-| Power | | partition 25.9 mW in the workload | `wdb_dec_signoff_2` |
-| Partition size | 36,000 cells planned, size check at 48,000 | 36,188 synthesized, 39,765 in the final database | `wdb_dec_signoff_2` |
+| Detailed routing | DRC clean | partition 23 markers in one spot beside lane 1, 10 of them shorts (miss); top 2 M4 markers beside the band SRAMs | `wdb_dec_route_4`, `wdb_route_3` |
+| DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition 4 M4.AUX.3 markers and 7 LVS shorts, all in the routing hot spot (miss); top LVS and DRC pass | `wdb_dec_signoff_3`, `wdb_signoff_1` |
+| Static IR drop | 3% at 1.25x, shared 1.0% partition, 1.4% top | partition 0.60% worst rail (0.55% VDD, 0.58% VSS in `wdb_dec_signoff_2`); top 0.76% VDD, 1.22% VDD_DEC, 0.87% VSS from the bump map | `wdb_dec_signoff_2`, `wdb_signoff_1` |
+| Power | | partition 26.1 mW in the workload | `wdb_dec_signoff_3` |
+| Partition size | 36,000 cells planned, size check at 48,000 | 36,188 synthesized, 39,818 in the final database | `wdb_dec_signoff_3` |
 | Top size | 30,000 cells planned, size check at 60,000 | 35,026 synthesized with flops in RTL polarity (`wdb_place_8`); 44,031 in the last final database (`wdb_signoff_1`) | as named |
 | Outline | partition at most 19,000 um2, top at most 180,000 um2 | 18,802 um2; 176,078 um2 | `wdb_dec_signoff_2`, `wdb_signoff_1` |
-| Total placed cells | about 175,000 synthesized (first estimate 111,000) | 203,091 (4 x 39,765 + 44,031), fill, taps and SRAMs aside | as above |
+| Total placed cells | about 175,000 synthesized (first estimate 111,000) | 203,303 (4 x 39,818 + 44,031), fill, taps and SRAMs aside | as above |
 | SLVT share | at most 35% per level | 8.1% partition, 14.3% top | own checks on the final databases |
-| Utilization, partition | about 52% | 50.1% | own checks, `wdb_dec_signoff_2` |
+| Utilization, partition | about 52% | 50.2% | own checks, `wdb_dec_route_4` |
 | Channels, partition row | at most 12 um, north half | 9.99 um widest; partitions' south edges 0.95 um above the midline | own checks |
-| Clock tree (own limits) | insertion 400/550 ps, skew 100 ps, local skew 50 ps | partition 321.1 / 79.5 / 62.3 ps (local skew miss); top 697.7 (mean 504.1) / 240.8 / 186.3 ps (misses) | own checks, `wdb_dec_signoff_2`, `wdb_route_3` |
+| Clock tree (own limits) | insertion 400/550 ps, skew 100 ps, local skew 50 ps | partition 323.4 / 76.9 / 64.0 ps (local skew miss); top 697.7 (mean 504.1) / 240.8 / 186.3 ps (misses) | own checks, `wdb_dec_route_4`, `wdb_route_3` |
 | Scan shift | every chain flushed, `pwr_en` high, clamps open | 21 chains of the block pass on the final databases | `make scan-sim-wdb` |
 | Clamp proof, four-state reset and power runs | one clamp per output; nothing unknown past the clamps | pass on the final netlists of both levels | `make clamp-proof xsim-reset xsim-power` |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `wdb_dec_signoff_1`, `wdb_signoff_1` |
@@ -62,7 +62,7 @@ typical only, so paths through them are estimates.
 
 Own checks, flat timing and the four-state runs were run with the settings
 that `make signoff` gives them. The partition's own checks are from its
-final database of `wdb_dec_route_3`; flat timing, the scan shift simulation
+final database of `wdb_dec_route_4`; flat timing, the scan shift simulation
 and the four-state runs on final netlists are from the previous final
 databases (`wdb_signoff_1`) and were not run again on the new partition.
 Mutants and coverage of the revised RTL pass in CI (29 of 30 mutants).
