@@ -32,7 +32,7 @@ DEC_TOOLS    := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/n
 # Stage inputs. Each stage also depends on the stamp of the stage before it.
 DEC_IN_synth     := --sources-in $(DEC_CONFIG) constraints/wdb_dec \
                     --text "$(DEC_TOOLS)" --text "$(DEC_DONT_USE)"
-DEC_IN_floorplan := $(DEC_STAMPS)/synth.hash flow/common/scan.tcl \
+DEC_IN_floorplan := $(DEC_STAMPS)/synth.hash flow/common/scan.tcl flow/common/pin_tracks.tcl \
                     flow/wdb_dec/floorplan.tcl flow/wdb_dec/macros.tcl \
                     flow/wdb_dec/taps.tcl flow/wdb_dec/pdn.tcl flow/wdb_dec/pins.tcl
 DEC_IN_place     := $(DEC_STAMPS)/floorplan.hash flow/wdb_dec/place.tcl \

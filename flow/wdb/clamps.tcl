@@ -5,6 +5,10 @@ source $::env(WDB_FLOW_DIR)/plan.tcl
 
 set block [ord::get_db_block]
 
+# Supply via stacks off the SRAM pin tracks (pin_tracks.tcl)
+source $::env(WDB_FLOW_DIR)/../common/pin_tracks.tcl
+pin_tracks_clear 14.4
+
 # =============================================================================
 # Rows below the partitions
 # =============================================================================

@@ -66,7 +66,7 @@ WDB_FLOW_SDC     := $(addprefix constraints/wdb/,flow.sdc func.sdc ocv.sdc inter
 WDB_IN_synth     := --sources-in $(WDB_CONFIG) $(WDB_FLOW_SDC) flow/wdb/synth_hooks.tcl \
                     --text "$(DEC_TOOLS)" --text "$(DEC_DONT_USE)"
 WDB_IN_floorplan  = $(WDB_STAMPS)/synth.hash $(WDB_DEC_LEF) $(WDB_DEC_SLOW) $(WDB_DEC_FAST) \
-                    flow/common/scan.tcl flow/wdb/plan.tcl \
+                    flow/common/scan.tcl flow/common/pin_tracks.tcl flow/wdb/plan.tcl \
                     flow/wdb/floorplan.tcl flow/wdb/scan_swap.tcl flow/wdb/pins.tcl \
                     flow/wdb/macros.tcl flow/wdb/taps.tcl flow/wdb/pdn.tcl flow/wdb/clamps.tcl
 WDB_IN_place     := $(WDB_STAMPS)/floorplan.hash flow/wdb/place.tcl flow/wdb/scan_stitch.tcl \
@@ -87,7 +87,9 @@ $(WDB_STAMPS)/cts.hash:       $(WDB_STAMPS)/place.hash
 $(WDB_STAMPS)/route.hash:     $(WDB_STAMPS)/cts.hash
 $(WDB_STAMPS)/final.hash:     $(WDB_STAMPS)/route.hash
 
-$(WDB_STAMPS)/synth.done: $(WDB_STAMPS)/synth.hash
+# Synthesis reads the partition's abstract: the final one where it is built,
+# else the one drawn from the partition's floorplan.
+$(WDB_STAMPS)/synth.done: $(WDB_STAMPS)/synth.hash | $(DEC_PLAN_LEF)
 	$(WDB_ORFS) clean_synth
 	$(WDB_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@

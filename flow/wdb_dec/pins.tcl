@@ -8,6 +8,10 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set layer [[ord::get_db_tech] findLayer M5]
 
+# Supply via stacks off the SRAM pin tracks (pin_tracks.tcl)
+source [file dirname [info script]]/../common/pin_tracks.tcl
+pin_tracks_clear 14.4
+
 # -----------------------------------------------------------------------------
 # Groups
 # -----------------------------------------------------------------------------
