@@ -149,8 +149,10 @@ ci-place: dec-place
 .PHONY: check-plan
 check-plan: dec-place
 	openroad -exit -no_splash -python scripts/check_plan.py $(DEC_BUILD)/place.odb $(DEC_CONFIG)
+	CHECK_PIN_DB=$(DEC_BUILD)/place.odb openroad -exit -no_splash scripts/check_pin_tracks.tcl
 
-# The floorplan check on a copy with two lane tables abutted must fail
+# The floorplan checks on a copy with two lane tables abutted, and on one
+# with a supply via on a lane table's pin track, must fail
 .PHONY: check-plan-selftest
 check-plan-selftest: dec-place
 	SELFTEST_OUT=build/checks/selftest CHECK_DEC_PLACED=$(DEC_BUILD)/place.odb \

@@ -12,10 +12,10 @@ set_wire_rc -clock -layer M5
 set ::sram_clock_pins [sram_clock_detach]
 set ::partition_clock_pins [partition_clock_detach]
 
-# Clock gates drive at most 24 flops each directly, as in the partition. With
+# Clock gates drive at most 16 flops each within 15 um, as in the partition. With
 # a tree under each gate the builder delayed the register tree by 53 buffers
 # at its root to match them (wdb_cts_4).
-clock_gates_direct ICGx4_ASAP7_75t_R 24 20.0
+clock_gates_direct ICGx4_ASAP7_75t_R 16 15.0
 detailed_placement
 
 # clk enters on the west edge. A trunk takes it to the band's center, where
