@@ -1,9 +1,11 @@
 # =============================================================================
-# check_pin_tracks.tcl  No supply via pad on a macro pin track
+# check_pin_tracks.tcl  Supply via stacks against macro pin tracks
 # =============================================================================
-# Run with the database as CHECK_PIN_DB; fails where a pad of the grid lies
-# on the M4 track of an SRAM pin within 14.4 um of the macro, which the
-# floorplan's pin_tracks_clear should have left free.
+# Run with the database as CHECK_PIN_DB. Fails where a rail segment has no
+# via stack to the straps, or where a supply via with an M4 pad on the track
+# of an SRAM pin within 14.4 um of the macro is anything but the only stack
+# of its rail segment, which is all that the floorplan's pin_tracks_clear
+# leaves there.
 read_db $::env(CHECK_PIN_DB)
 source [file dirname [info script]]/../flow/common/pin_tracks.tcl
 set reach 14.4
@@ -13,8 +15,24 @@ set pins  [llength [pin_tracks_macro_pins $block $layer]]
 if {$pins == 0} {
   error "pin_tracks: no macro pin on M4 found"
 }
-set left [llength [pin_tracks_blocking $block $layer $reach]]
-if {$left > 0} {
-  error "pin_tracks: FAIL $left supply pads block macro pin tracks within $reach um ($pins pins)"
+set rails [pin_tracks_rail_stacks $block]
+set bare 0
+set sole [dict create]
+dict for {rail keys} $rails {
+  if {[llength $keys] == 0} {
+    incr bare
+  } elseif {[llength $keys] == 1} {
+    dict set sole [lindex $keys 0] 1
+  }
 }
-puts "pin_tracks: PASS no supply pad on the tracks of $pins macro pins within $reach um"
+set blocked 0
+foreach hit [pin_tracks_blocking $block $layer $reach] {
+  lassign $hit box net vx vy
+  if {![dict exists $sole "$net $vx $vy"]} {
+    incr blocked
+  }
+}
+if {$bare > 0 || $blocked > 0} {
+  error "pin_tracks: FAIL $bare rail segments without a via stack, $blocked supply vias on macro pin tracks within $reach um ([dict size $rails] rail segments, $pins pins)"
+}
+puts "pin_tracks: PASS [dict size $rails] rail segments each with a via stack, no supply via on the tracks of $pins macro pins within $reach um but [dict size $sole] rails' only stacks"

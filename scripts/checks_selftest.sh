@@ -93,7 +93,7 @@ END
 plan)
     fault abut "$CHECK_DEC_PLACED"
     fault pad "$CHECK_DEC_PLACED"
-    expect_fail plan_pad_on_pin_track "FAIL [0-9]* supply pads block macro pin tracks" \
+    expect_fail plan_pad_on_pin_track "FAIL 0 rail segments without a via stack, 1 supply vias on macro pin tracks" \
         env CHECK_PIN_DB="$out/pad.odb" openroad -exit -no_splash scripts/check_pin_tracks.tcl
     expect_fail plan_abutting_macros "^FAIL macro spacing:.*0.000 um apart" \
         openroad -exit -no_splash -python scripts/check_plan.py "$out/abut.odb" "$CHECK_DEC_CONFIG"

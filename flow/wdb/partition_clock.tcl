@@ -214,10 +214,23 @@ proc partition_clock_attach {pins port lib_file buffer} {
 
     # The first few are built. The one nearest the target from below is
     # kept; a late chain counts only where no chain arrives early.
+    # The four ranked first are built with a buffer every 60 um, and the
+    # trunk's nets, the earliest taps, with one every 100 um (the tree's
+    # buffer distance): from the ranked taps alone the east partitions'
+    # pins came 37 and 125 ps after their target in the trial wdb_cts_5.
+    set candidates {}
+    foreach candidate [lrange $ranked 0 3] {
+      lappend candidates [concat $candidate 60.0]
+    }
+    foreach candidate $ranked {
+      if {[string match *_trunk_* [[lindex $candidate 1] getName]]} {
+        lappend candidates [concat $candidate 100.0]
+      }
+    }
     set best {}
-    foreach candidate [lrange $ranked 0 7] {
-      lassign $candidate - net driver um
-      set chain [clock_chain_build $block $master $name $net $driver $iterm [expr {1 + int($um / 60.0)}]]
+    foreach candidate $candidates {
+      lassign $candidate - net driver um step
+      set chain [clock_chain_build $block $master $name $net $driver $iterm [expr {1 + int($um / $step)}]]
       clock_timing_update
       set arrival [clock_pin_arrival $name/clk]
       set score [expr {$arrival <= $target + 5.0 ? $target - $arrival : 1000.0 + $arrival - $target}]
