@@ -27,10 +27,21 @@ is left::
 
     pin_tracks: 705 via stacks (2115 vias) removed within 14.40 um of macro pins, 0 blocking pads left
 
-The top does the same for its SRAMs (572 stacks). ``make check-plan`` checks
-the placed partition for such pads (``scripts/check_pin_tracks.tcl``), and
-its selftest puts one VDD via back on a lane table pin track and sees the
-check fail. Whether the hot spot is gone is read from detailed routing, in
+The top does the same for its SRAMs (572 stacks).
+
+The first run with this rule routed with no marker at all (15 passes, 61
+minutes), but its final report stopped on ``PSM-0069`` (VDD not connected):
+in the 21.6 um channel between the two staging banks, whose pins face each
+other, every stack of 44 rail segments lay within 14.4 um of a pin edge and
+all were removed, which left those rows without supply. The rule now keeps
+the middle stack of a rail segment that would lose all of them (661 stacks
+removed, 44 kept), and the floorplan fails if any rail segment is left
+without a stack. ``make check-plan`` checks
+the placed partition (``scripts/check_pin_tracks.tcl``): every rail segment
+has a stack, and no supply via lies on a pin track but a rail's only stack.
+Its selftest puts one VDD via on a lane table pin track and sees the check
+fail; the database of the first run, with its 44 bare rail segments, failed
+it too. Whether the hot spot is gone is read from detailed routing, in
 the route record that follows; the IR drop of the thinner local grid is read
 at sign-off.
 

@@ -223,7 +223,7 @@ proc partition_clock_attach {pins port lib_file buffer} {
       lappend candidates [concat $candidate 60.0]
     }
     foreach candidate $ranked {
-      if {[string match *_trunk_* [[lindex $candidate 1] getName]]} {
+      if {[regexp "^${port}_trunk_\[0-9\]+\$" [[lindex $candidate 1] getName]]} {
         lappend candidates [concat $candidate 100.0]
       }
     }

@@ -1,0 +1,129 @@
+====================================================
+wdb cts 5: trunk, gates at their groups, east taps
+====================================================
+
+A trial of the top's clock tree on estimated partition views, not a layout
+for sign-off. The top was synthesized, floorplanned and placed on views
+written from the partition's first clock-tree database of this rebuild
+(``WDB_VIEWS=early``); the tree was then built on the same placement four
+times, the last with views from the partition's tree of ``wdb_dec_cts_5``
+(insertion from the slow model 202.7 to 266.2 ps). Global placement at the
+top is not timing driven, so its placement does not read the partition's
+timing views.
+
+Placement
+=========
+
+Repair at placement inserted 7,945 buffers in 3,263 nets and resized 2,593
+cells (slew margin 25%, capacitance margin 20%), for 86,936 um2 of cell area
+(50% utilization). Its repair took about 40 minutes of the 45 of the stage.
+The grid's via stacks on SRAM pin tracks were cleared as in the partition
+(572 stacks).
+
+Tree set-up
+===========
+
+``flow/wdb/pre_cts.tcl``:
+
+* every clock gate drives at most 16 flops within 15 um directly, moved to
+  its group's centroid (297 gates, 896 clones), as in the partition;
+* a trunk of four BUFx12 from the ``clk`` port on the west edge to the
+  band's center (249.5, 83.7) um, as the plan's clock section describes,
+  with every load moved to its last net;
+* the builder's tree on the trunk's last net and on ``cfg_clk`` only, with
+  a buffer distance of 100 um.
+
+Latency at SS with placement parasitics (the flow's clock wire estimate at
+M5), by region (``clk`` sinks; the partitions and SRAMs are attached after
+the tree):
+
+.. list-table:: Top clock latency by region (ps)
+   :header-rows: 1
+
+   * - Region
+     - Sinks
+     - Mean
+     - Least
+     - 99th percentile
+     - Most
+   * - band
+     - 7,901
+     - 510.6
+     - 455.4
+     - 580.1
+     - 610.4
+   * - north strip
+     - 520
+     - 484.2
+     - 427.2
+     - 496.1
+     - 496.4
+   * - channel under the partitions
+     - 186
+     - 505.0
+     - 476.4
+     - 583.7
+     - 583.8
+
+Against ``wdb_cts_4`` (mean 629.7, 581.2 to 840.2 ps, 6,256 hold buffers)
+the mean fell by 119 ps and the spread from 259 to 183 ps, and hold repair
+after the tree inserted 2,586 buffers. Setup after the tree's repair was
++17.4 ps at ``col_valid[15]`` against the 20 ps margin (RSZ-0062 on the
+margin only).
+
+Still missed against the own limits: the latest flop is at 610.4 ps
+(insertion limit 550), the spread over all top flops is 183 ps (skew limit
+100); the north strip is 26 ps early on average and 183 ps early against the
+latest band flop.
+
+Partition clock pins
+====================
+
+Each partition's clock pin is hung after the tree on a chain from the tap
+that brings it nearest the top's mean latency less the partition's insertion
+(target 289.7 ps):
+
+.. list-table:: Partition clock pins after the tree (ps)
+   :header-rows: 1
+
+   * - Pin
+     - Tap
+     - Chain
+     - Arrival
+     - Target
+   * - ``u_dec0``
+     - trunk net 0
+     - 4 buffers, 3 pads
+     - 291.1
+     - 289.7
+   * - ``u_dec1``
+     - trunk net 0
+     - 6 buffers
+     - 293.6
+     - 289.7
+   * - ``u_dec2``
+     - tree net near the centre
+     - 2 buffers
+     - 323.0
+     - 289.7
+   * - ``u_dec3``
+     - tree net near the centre
+     - 4 buffers
+     - 410.5
+     - 289.7
+
+The east pins miss their target by 33 and 121 ps. Trying the trunk's own
+nets as taps, with a buffer every 100 um, did not help: with the platform's
+clock wire estimate the trunk's last buffer drives at 258.6 ps, so no tap
+reaches ``u_dec3``'s pin (441.9, 177.4) um, 524 um of Manhattan distance
+from the port, by 290 ps. At 70 to 80 ps per 80 um stage of the trunk, a
+west clock port puts the east partition's pin near 400 ps at SS, and its
+flops near 400 + 234 = 634 ps, past the top's own 550 ps insertion limit
+whatever the top's tree does. Balancing the east partitions with the top
+(pin within 10 ps of target) and an insertion of at most 550 ps at the top
+cannot both hold with the clock port on the west edge at this die width;
+the choice between them is left open here.
+
+A first version of the trunk taps matched every tree net whose name held
+``_trunk_`` (the builder names its nets after the root), which made hundreds
+of candidates and stalled the stage; it now matches the trunk's own nets.
