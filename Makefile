@@ -39,7 +39,7 @@ DEC_IN_place     := $(DEC_STAMPS)/floorplan.hash flow/wdb_dec/place.tcl \
                     flow/wdb_dec/detail_place.tcl
 DEC_IN_cts       := $(DEC_STAMPS)/place.hash flow/common/clock.tcl flow/wdb_dec/pre_cts.tcl flow/wdb_dec/cts.tcl
 DEC_IN_route     := $(DEC_STAMPS)/cts.hash
-DEC_IN_final     := $(DEC_STAMPS)/route.hash
+DEC_IN_final     := $(DEC_STAMPS)/route.hash flow/wdb_dec/final.tcl flow/common/supply_patches.tcl
 DEC_IN_abstract  := $(DEC_STAMPS)/final.hash flow/wdb_dec/views.tcl constraints/wdb_dec
 DEC_IN_eco       := $(DEC_STAMPS)/final.hash flow/wdb_dec/eco.tcl
 DEC_IN_eco_abstract := $(DEC_STAMPS)/eco.hash flow/wdb_dec/views.tcl constraints/wdb_dec
@@ -80,8 +80,13 @@ $(DEC_STAMPS)/route.done: $(DEC_STAMPS)/route.hash $(DEC_STAMPS)/cts.done
 	$(DEC_ORFS) do-route
 	touch $@
 
+# The final report's hook (final.tcl) removes the supply patches that the
+# floorplan's pin-track clearing leaves without a via. It is named here, not
+# in the configuration, whose content every stage's stamp includes.
+DEC_FINAL_HOOK := PRE_FINAL_REPORT_TCL=flow/wdb_dec/final.tcl
+
 $(DEC_STAMPS)/final.done: $(DEC_STAMPS)/final.hash $(DEC_STAMPS)/route.done
-	$(DEC_ORFS) do-finish
+	$(DEC_ORFS) $(DEC_FINAL_HOOK) do-finish
 	touch $@
 
 # The flow's finish step writes no GDS: stream it from the final DEF with the
@@ -117,7 +122,7 @@ $(DEC_STAMPS)/eco.done: $(DEC_STAMPS)/eco.hash $(DEC_STAMPS)/gds.done
 	cp $(DEC_RESULTS)/6_final.sdc $(DEC_ECO_RESULTS)/6_0_eco_in.sdc
 	$(DEC_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/wdb_dec/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  DEC_ECO_SPEF=$(DEC_RESULTS)/6_final.spef DEC_ECO_DRC=$(DEC_ROUTE_DRC)
-	$(DEC_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(DEC_ORFS) $(DEC_FINAL_HOOK) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
 $(DEC_STAMPS)/eco_abstract.done: $(DEC_STAMPS)/eco_abstract.hash $(DEC_STAMPS)/eco.done

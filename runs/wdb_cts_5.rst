@@ -127,3 +127,32 @@ the choice between them is left open here.
 A first version of the trunk taps matched every tree net whose name held
 ``_trunk_`` (the builder names its nets after the root), which made hundreds
 of candidates and stalled the stage; it now matches the trunk's own nets.
+
+Global route
+============
+
+The trial went on to global routing on the same views, which stopped on
+congestion (GRT-0116) after its 30 extra iterations (39 minutes): total
+overflow 16,722, at most 12 on a layer, though the layers are used only 3
+to 28%. Binned from the congestion report, 9,170 overflowed tiles, 95% of
+the overflow in y = 325 to 350 um and x = 150 to 350 um: the north strip
+above the partitions and the top 20 um of the partitions below it, where
+the partitions own every horizontal layer (the topmost M6 band ends at y =
+325.3 um).
+
+Cells in the north strip (y above 344.79 um) on the failed database: 520
+flops of the slice and 1,830 buffers, of them 774 hold buffers, 781 repair
+buffers (``wire*``, BUFx12f, some driving the slice's skid flops) and 258
+port input buffers. The hold buffers follow from the tree: the slice's flops
+are clocked at 427 to 496 ps and the band flops they feed at up to 610 ps,
+so the 180 um paths down to the band miss hold by up to about 120 ps, and
+the buffers that repair them can stand only in the strip, since no cell may
+stand over a partition. With the slice's 512 data nets and these buffers,
+the strip's 8 um of horizontal tracks overflow.
+
+Open for the top, in this order: a branch of the tree for the north strip
+balanced to the band's mean (the plan's clock section asks for it), which
+should remove most of the hold buffers; then the band's spread (455 to
+610 ps) and the east partitions' pins; then the layout on the partition's
+final views. The top was not routed in this session, so its sign-off
+figures stay those of ``wdb_signoff_1``.

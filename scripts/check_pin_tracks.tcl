@@ -35,4 +35,4 @@ foreach hit [pin_tracks_blocking $block $layer $reach] {
 if {$bare > 0 || $blocked > 0} {
   error "pin_tracks: FAIL $bare rail segments without a via stack, $blocked supply vias on macro pin tracks within $reach um ([dict size $rails] rail segments, $pins pins)"
 }
-puts "pin_tracks: PASS [dict size $rails] rail segments each with a via stack, no supply via on the tracks of $pins macro pins within $reach um but [dict size $sole] rails' only stacks"
+puts "pin_tracks: PASS [dict size $rails] rail segments each with a via stack, no supply via on the tracks of $pins macro pins within $reach um but where it is its rail's only stack"

@@ -7,12 +7,14 @@
 # third of the pins have a pad on their own track at every strap near the
 # macro. With the straps every 2.88 um, detailed routing left markers and
 # shorts at the straps beside one lane table in two runs in a row (at the
-# 4.32 um pitch of the run before, it had none), so the stacks whose M4 pad
-# blocks a pin's track within `reach` um of the macro edge are removed. The
-# rails there still reach the straps through the stacks on either side; a
-# rail segment whose every stack would go (in the channel between the two
-# staging banks, whose pins face each other) keeps its middle one, since the
-# first run without that rule left those rows without VDD (PSM-0069).
+# 4.32 um pitch of the run before, it had none), so each stack whose M4 pad
+# blocks a pin's track within `reach` um of the macro edge loses its M3-M4
+# and M4-M5 vias. Its rail keeps the M2-M3 via, and an M3 jumper along the
+# strap joins it to the nearest stack of the same net in that column that
+# keeps all its vias: the M3 tracks under a strap are taken by the stacks'
+# pads already. Removing whole stacks instead left the rails beside the
+# lane tables fed from 12 um or more away, and the drop there rose from 0.60%
+# to 1.43% (wdb_dec_signoff_4).
 
 # M4 shapes of supply via stacks: list of {sbox net x y x0 y0 x1 y1}, one per
 # via box that has an M4 shape, in DBU
@@ -143,88 +145,101 @@ proc pin_tracks_rail_stacks {block} {
   return $result
 }
 
-# Removes every via of a blocking stack (M2 to M5), but for the middle one
-# of a rail segment that would lose all of its stacks, and returns the
-# number of stacks removed
+# M3 box of a via (its top or bottom shape on M3), or an empty list
+proc pin_tracks_via_m3 {box m3} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL" || $via eq ""} {
+    set via [$box getTechVia]
+  }
+  lassign [$box getViaXY] vx vy
+  foreach vbox [$via getBoxes] {
+    if {[$vbox getTechLayer] eq $m3} {
+      return [list [expr {$vx + [$vbox xMin]}] [expr {$vx + [$vbox xMax]}]]
+    }
+  }
+  return {}
+}
+
+# Takes the upper vias off each blocking stack and joins its rail by an M3
+# jumper to the nearest whole stack of its column; returns the number of
+# stacks changed. A stack with no whole stack in its column stays whole.
 proc pin_tracks_clear {reach} {
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
-  set layer [$tech findLayer M4]
+  set m2 [$tech findLayer M2]
+  set m3 [$tech findLayer M3]
+  set m4 [$tech findLayer M4]
   set blocking {}
-  foreach hit [pin_tracks_blocking $block $layer $reach] {
+  foreach hit [pin_tracks_blocking $block $m4 $reach] {
     lassign $hit box net vx vy
     dict set blocking "$net $vx $vy" 1
   }
-  set stacks {}
+  set changed 0
   set kept 0
-  dict for {rail keys} [pin_tracks_rail_stacks $block] {
-    set hits [lmap key $keys {expr {[dict exists $blocking $key] ? $key : [continue]}}]
-    if {[llength $hits] == [llength $keys] && [llength $keys] > 0} {
-      set sorted [lsort -integer -index 1 $hits]
-      set middle [lindex $sorted [expr {[llength $sorted] / 2}]]
-      set hits [lsearch -all -inline -exact -not $sorted $middle]
-      incr kept
-    }
-    foreach key $hits {
-      dict set stacks $key 1
-    }
-  }
-  set stack_layers {M2 M3 M4}
   set removed_vias 0
+  set jumper_um 0.0
   foreach net [$block getNets] {
     if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+    set name [$net getName]
+    # stacks of the net by column: the M2-M3 vias, with their M3 extent in x
+    set columns [dict create]
+    set upper [dict create]
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia]} continue
-        lassign [$box getViaXY] vx vy
-        if {![dict exists $stacks "[$net getName] $vx $vy"]} continue
         set via [$box getBlockVia]
         if {$via eq "NULL" || $via eq ""} {
           set via [$box getTechVia]
         }
-        if {[[$via getBottomLayer] getName] in $stack_layers} {
+        lassign [$box getViaXY] vx vy
+        set bottom [$via getBottomLayer]
+        if {$bottom eq $m2} {
+          dict lappend columns $vx [list $vy [pin_tracks_via_m3 $box $m3] $swire]
+        } elseif {$bottom eq $m3 || $bottom eq $m4} {
+          dict lappend upper "$vx $vy" $box
+        }
+      }
+    }
+    dict for {vx stacks} $columns {
+      set whole {}
+      set hits {}
+      foreach stack $stacks {
+        if {[dict exists $blocking "$name $vx [lindex $stack 0]"]} {
+          lappend hits $stack
+        } else {
+          lappend whole [lindex $stack 0]
+        }
+      }
+      if {[llength $hits] == 0} continue
+      set whole [lsort -integer $whole]
+      foreach stack $hits {
+        lassign $stack vy m3x swire
+        set nearest {}
+        foreach wy $whole {
+          if {$nearest eq "" || abs($wy - $vy) < abs($nearest - $vy)} {
+            set nearest $wy
+          }
+        }
+        if {$nearest eq "" || [llength $m3x] != 2} {
+          incr kept
+          continue
+        }
+        foreach box [dict get $upper "$vx $vy"] {
           odb::dbSBox_destroy $box
           incr removed_vias
         }
+        lassign $m3x x0 x1
+        odb::dbSBox_create $swire $m3 $x0 [expr {min($vy, $nearest)}] $x1 [expr {max($vy, $nearest)}] STRIPE
+        set jumper_um [expr {$jumper_um + abs($nearest - $vy) / double([$block getDbUnitsPerMicron])}]
+        incr changed
       }
     }
   }
-  puts [format "pin_tracks: %d via stacks (%d vias) removed within %.2f um of macro pins, %d kept as the last of their rail" \
-    [dict size $stacks] $removed_vias $reach $kept]
-  pin_tracks_check $reach
-  return [dict size $stacks]
-}
-
-# Fails where a rail segment has no via stack, or where a stack that blocks
-# a pin track is not the only one of its rail segment
-proc pin_tracks_check {reach} {
-  set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer M4]
-  set pins  [llength [pin_tracks_macro_pins $block $layer]]
-  if {$pins == 0} {
-    error "pin_tracks: no macro pin on M4 found"
+  puts [format "pin_tracks: %d via stacks within %.2f um of macro pins lost %d upper vias and got M3 jumpers (%.1f um in all), %d kept whole" \
+    $changed $reach $removed_vias $jumper_um $kept]
+  set left [llength [pin_tracks_blocking $block $m4 $reach]]
+  if {$left > 0} {
+    error "pin_tracks: $left supply pads still block macro pin tracks"
   }
-  set blocking {}
-  foreach hit [pin_tracks_blocking $block $layer $reach] {
-    lassign $hit box net vx vy
-    dict set blocking "$net $vx $vy" 1
-  }
-  set bare 0
-  set blocked 0
-  set rails [pin_tracks_rail_stacks $block]
-  dict for {rail keys} $rails {
-    if {[llength $keys] == 0} {
-      incr bare
-    } elseif {[llength $keys] > 1} {
-      foreach key $keys {
-        if {[dict exists $blocking $key]} {
-          incr blocked
-        }
-      }
-    }
-  }
-  if {$bare > 0 || $blocked > 0} {
-    error "pin_tracks: FAIL $bare rail segments without a via stack, $blocked stacks on macro pin tracks within $reach um beside other stacks ([dict size $rails] rail segments, $pins pins)"
-  }
-  puts "pin_tracks: PASS [dict size $rails] rail segments each with a via stack, none on the tracks of $pins macro pins within $reach um but a rail's last"
+  return $changed
 }

@@ -11,6 +11,14 @@ set ::clock_tree_built 1
 read_sdc $::env(WDB_SDC_FILE)
 partition_clock_attach $::partition_clock_pins clk $::env(WDB_DEC_SLOW_LIB) BUFx12_ASAP7_75t_L
 
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+# platform's *xp* pattern bars. The ingress inputs have a zero minimum delay
+# from the mean clock arrival, and the slice's flops in the north strip,
+# 500 um of wire from the clock port, cannot be clocked early enough to hold
+# them: with buffers alone, hold repair put 774 to 1,388 buffers into the
+# 8 um strip, which overflowed its routing (wdb_cts_5).
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

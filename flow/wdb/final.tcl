@@ -6,3 +6,8 @@
 # capacitance, since these layers carry only supply straps.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
+
+# Patches of the via stacks that the floorplan took off the SRAM pin tracks
+# are left connected to nothing (supply_patches.tcl)
+source $::env(WDB_FLOW_DIR)/../common/supply_patches.tcl
+supply_patches_remove

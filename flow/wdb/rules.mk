@@ -74,7 +74,7 @@ WDB_IN_place     := $(WDB_STAMPS)/floorplan.hash flow/wdb/place.tcl flow/wdb/sca
 WDB_IN_cts       := $(WDB_STAMPS)/place.hash flow/common/clock.tcl flow/wdb/pre_cts.tcl \
                     flow/wdb/partition_clock.tcl flow/wdb/cts.tcl
 WDB_IN_route     := $(WDB_STAMPS)/cts.hash
-WDB_IN_final      = $(WDB_STAMPS)/route.hash flow/wdb/final.tcl $(WDB_DEC_GDS)
+WDB_IN_final      = $(WDB_STAMPS)/route.hash flow/wdb/final.tcl flow/common/supply_patches.tcl $(WDB_DEC_GDS)
 
 $(WDB_STAMPS)/%.hash: FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $(WDB_IN_$*)
