@@ -143,16 +143,56 @@ the partitions own every horizontal layer (the topmost M6 band ends at y =
 Cells in the north strip (y above 344.79 um) on the failed database: 520
 flops of the slice and 1,830 buffers, of them 774 hold buffers, 781 repair
 buffers (``wire*``, BUFx12f, some driving the slice's skid flops) and 258
-port input buffers. The hold buffers follow from the tree: the slice's flops
-are clocked at 427 to 496 ps and the band flops they feed at up to 610 ps,
-so the 180 um paths down to the band miss hold by up to about 120 ps, and
-the buffers that repair them can stand only in the strip, since no cell may
-stand over a partition. With the slice's 512 data nets and these buffers,
-the strip's 8 um of horizontal tracks overflow.
+port input buffers. With the slice's 512 data nets and these buffers, the
+strip's 8 um of horizontal tracks overflow, and no buffer may stand over a
+partition below it.
 
-Open for the top, in this order: a branch of the tree for the north strip
-balanced to the band's mean (the plan's clock section asks for it), which
-should remove most of the hold buffers; then the band's spread (455 to
-610 ps) and the east partitions' pins; then the layout on the partition's
-final views. The top was not routed in this session, so its sign-off
-figures stay those of ``wdb_signoff_1``.
+Hold in the strip
+=================
+
+The ingress inputs have a zero minimum delay from the mean clock arrival at
+the registers (``constraints/wdb/interfaces.sdc``), so the slice's flops
+hold without help only if they are clocked before that mean by their hold
+time, the uncertainty and the repair margin. Two more tree set-ups on the
+same placement:
+
+.. list-table:: North strip and hold buffers
+   :header-rows: 1
+
+   * - Set-up
+     - Strip mean (ps)
+     - Rest mean (ps)
+     - Hold buffers (in the strip)
+   * - one tree (above)
+     - 484.2
+     - 509 (all flops)
+     - 2,586 (774)
+   * - strip on a branch of its own from the trunk's third net (4 BUFx12 at
+       80 um), balanced to the mean
+     - 532.3 (546.1 by region)
+     - 529.5
+     - 3,347 (1,388)
+   * - the same branch from the trunk's second net (5 BUFx12 at 100 um),
+       aiming 50 ps before the mean
+     - 535.9, no pad
+     - 517.1
+     - not run to the end
+   * - one tree, hold repair with the kit's delay cells HB1xp67 to HB4xp67
+       allowed after the tree
+     - as the first
+     - as the first
+     - 228 (0)
+
+The strip lies about 510 um of Manhattan distance from the ``clk`` port on
+the west edge, as far as the east partition's pin, so no branch brings it
+before the mean: its own tree was later than the one tree, not earlier, and
+the branch was dropped. The kit's delay cells (barred by the platform's
+``*xp*`` pattern) give each hold repair tens of picoseconds in one cell:
+with them allowed for hold repair after the tree (``flow/wdb/cts.tcl``), no
+hold buffer is left in the strip and 228 in all. Setup after the tree stays
++17.4 ps at ``col_valid[15]`` against the 20 ps margin.
+
+Open for the top: global routing with the delay cells (run next), the band's
+spread (455 to 610 ps) and the east partitions' pins, then the layout on the
+partition's final views. The top was not routed to the end in this session,
+so its sign-off figures stay those of ``wdb_signoff_1``.
