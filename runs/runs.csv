@@ -38,6 +38,6 @@ wdb_dec_cts_4,wdb_dec,cts,,,,,,,,59a9532,trial: gate groups split at 20 um (234 
 wdb_dec_route_4,wdb_dec,route,,,,0,23,6332,39818,eeb0ad4,gate groups split at 20 um (234 clones); 2727 hold buffers; detailed routing 20 passes leave 23 markers in the same spot beside lane 1
 wdb_dec_signoff_3,wdb_dec,signoff,12.7,0.0,0.5,0,23,6332,39818,eeb0ad4,SIGNOFF FAIL 23 pass: slack now passes at every mode and corner; IR 0.60%; misses: clock transition 160.3 ps at TT on 151 pins, 23 routing markers with 10 shorts (LVS 7), 4 DRC markers M4.AUX.3 in the same spot; own checks: local skew 64.0 ps fails
 wdb_dec_cts_5,wdb_dec,cts,,,,,,,,27d2d6d,rebuild: gates moved to their groups' centroids (clock transition at TT from 146.3 to 46.1 ps by placement estimate); groups of 16 flops within 15 um (local skew from placement 54.4 against 102.9 ps); 2571 hold buffers
-wdb_dec_route_5,wdb_dec,route,40.3,0.0,,0,0,6387,39766,769dcdf,supply via stacks taken off the SRAM pin tracks: detailed routing ends with no marker in 15 passes (45 min at 8 threads); 661 pads left without a via removed at the final report
-wdb_dec_signoff_4,wdb_dec,signoff,30.1,0.0,-5.5,0,0,6387,39766,769dcdf,SIGNOFF FAIL 22 pass: routing LVS DRC and clock transition now pass; misses IR 1.24% VDD 1.43% VSS beside lane 3 (stacks removed whole) and hold -5.5 ps at one SRAM address pin at FF; own checks all pass (local skew 45.7 ps)
+wdb_dec_route_5,wdb_dec,route,40.3,0.0,,0,0,6387,39766,6591a0c,supply via stacks taken off the SRAM pin tracks (final-report hook as committed in 769dcdf): detailed routing ends with no marker in 15 passes (45 min at 8 threads); 661 pads left without a via removed at the final report
+wdb_dec_signoff_4,wdb_dec,signoff,30.1,0.0,-5.5,0,0,6387,39766,6591a0c,SIGNOFF FAIL 22 pass: routing LVS DRC and clock transition now pass; misses IR 1.24% VDD 1.43% VSS beside lane 3 (stacks removed whole) and hold -5.5 ps at one SRAM address pin at FF; own checks all pass (local skew 45.7 ps)
 wdb_cts_5,wdb,cts,17.4,,,16722,,86936,,769dcdf,trial on estimated partition views: trunk and gates at their groups give mean 508.8 ps (629.7 before); global route overflow 16722 in the north strip from 774 hold buffers there; with the kit's delay cells for hold 228 hold buffers and none in the strip
