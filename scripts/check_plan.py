@@ -14,7 +14,9 @@ PLACED_WINDOW = (UTILIZATION_TARGET - 6.0, UTILIZATION_TARGET + 2.0)
 ASPECT_TARGET = 1.5
 ASPECT_TOLERANCE = 0.05
 SCAN_CHAINS = 4
-SUPPLY_LAYERS = {"M1", "M2", "M5", "M6"}
+# M3 carries only the jumpers along the straps that join the rails of the
+# stacks taken off the SRAM pin tracks (flow/common/pin_tracks.tcl)
+SUPPLY_LAYERS = {"M1", "M2", "M3", "M5", "M6"}
 NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP")
 
 results = []
