@@ -16,15 +16,15 @@ wdb,timed_endpoints,55730
 wdb,wire_length_um,927115
 wdb_dec,bench_cycles,8875
 wdb_dec,bench_lane_symbols_per_cycle,1.0006
-wdb_dec,cell_area_um2,6386.52
+wdb_dec,cell_area_um2,6389.35
 wdb_dec,core_area_um2,18202.8
 wdb_dec,die_area_um2,18802.4
 wdb_dec,excepted_endpoints,0
 wdb_dec,exceptions,2
-wdb_dec,hold_slack_ns,-0.005455
+wdb_dec,hold_slack_ns,0.004142
 wdb_dec,period_ns,1
-wdb_dec,power_mw,26.7853
-wdb_dec,setup_slack_ns,0.030133
+wdb_dec,power_mw,26.7929
+wdb_dec,setup_slack_ns,-0.000517
 wdb_dec,synth_cells,36188
-wdb_dec,timed_endpoints,38472
-wdb_dec,wire_length_um,279460
+wdb_dec,timed_endpoints,38470
+wdb_dec,wire_length_um,281404

@@ -192,7 +192,12 @@ with them allowed for hold repair after the tree (``flow/wdb/cts.tcl``), no
 hold buffer is left in the strip and 228 in all. Setup after the tree stays
 +17.4 ps at ``col_valid[15]`` against the 20 ps margin.
 
-Open for the top: global routing with the delay cells (run next), the band's
+Global routing of this last set-up was started and stopped in its overflow
+iterations to free the cores for the landing checks, so whether the strip
+still overflows (it keeps the 781 repair and 258 port input buffers) is not
+known.
+
+Open for the top: global routing with the delay cells, the band's
 spread (455 to 610 ps) and the east partitions' pins, then the layout on the
 partition's final views. The top was not routed to the end in this session,
 so its sign-off figures stay those of ``wdb_signoff_1``.

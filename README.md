@@ -18,18 +18,17 @@ band, column ports along the south edge.
 ## Status
 
 The design is **not signed off**. The partition was rebuilt from synthesis
-on a new machine and signed off again: `SIGNOFF FAIL` with 22 checks passing
-(`wdb_dec_signoff_4`). Routing (no marker), LVS, DRC, clock transition,
-setup and every own check now pass, after the grid's via stacks were taken
-off the SRAM pin tracks and each clock gate was moved to the flops it
-drives. The misses are the IR drop beside lane 3's table (1.43% against
-1.0%), which rose because whole via stacks were removed there, and hold at
-FF on one SRAM address pin (-5.5 ps). The flow now keeps those rails on the
-straps through M3 jumpers; that run is not yet signed off. The top's RTL and
-flow changes are in, and its clock tree was tried on estimated partition
-views (`wdb_cts_5`), but the top has not been routed again, so its figures
-are still those of `wdb_signoff_1`. Each miss is listed in `signoff/pending`
-with its figure and in the run records under `runs/`.
+on a new machine and signed off twice. Its last run, `wdb_dec_signoff_5`,
+is `SIGNOFF FAIL` with 26 checks passing and one miss: setup at SS is
+-0.5 ps at one clock gate enable. Routing (no marker), LVS, DRC, clock
+transition, hold and IR drop (0.65%) pass, after the grid's via stacks were
+taken off the SRAM pin tracks (the rails kept on the straps by M3 jumpers)
+and each clock gate was moved to the flops it drives. Of the own checks,
+local skew misses by 6.4 ps. The top's RTL and flow changes are in, and its
+clock tree was tried on estimated partition views (`wdb_cts_5`), but the top
+has not been routed again, so its figures are still those of
+`wdb_signoff_1`. Each miss is listed in `signoff/pending` with its figure
+and in the run records under `runs/`.
 
 The table gives each target against the figure measured, with the run that
 gave it. Sign-off figures are from extracted parasitics. SRAM timing views are
@@ -38,24 +37,24 @@ typical only, so paths through them are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1.0 symbol per lane per cycle | 1.0006 (`bench_lane_symbols_per_cycle`) | `wdb_dec_signoff_1`, `wdb_signoff_1` |
-| `clk`, partition | 1.0 GHz at SS with OCV | setup +30.1 ps; hold at FF -5.5 ps at one SRAM address pin (miss) | `wdb_dec_signoff_4` |
+| `clk`, partition | 1.0 GHz at SS with OCV | setup -0.5 ps at one clock gate enable (miss); hold at FF +4.1 ps | `wdb_dec_signoff_5` |
 | `clk`, top | 1.0 GHz at SS with OCV | setup -107.4 ps on 101 ingress input endpoints (miss); -7.7 ps at `in_tready` | `wdb_signoff_1` |
-| Hold at FF | met | partition -5.5 ps at one endpoint (miss); top -21.0 ps at `scan_in[12]` into `u_dec3` (miss) | `wdb_dec_signoff_4`, `wdb_signoff_1` |
-| Slew | 0.32 ns | partition met; top 426 pins over, worst 1.20 ns (miss) | `wdb_dec_signoff_4`, `wdb_signoff_1` |
-| Clock transition | 60 ps at TT | partition met; top 111.8 ps on 3 pins (miss) | `wdb_dec_signoff_4`, `wdb_signoff_1` |
+| Hold at FF | met | partition +4.1 ps; top -21.0 ps at `scan_in[12]` into `u_dec3` (miss) | `wdb_dec_signoff_5`, `wdb_signoff_1` |
+| Slew | 0.32 ns | partition met; top 426 pins over, worst 1.20 ns (miss) | `wdb_dec_signoff_5`, `wdb_signoff_1` |
+| Clock transition | 60 ps at TT | partition met; top 111.8 ps on 3 pins (miss) | `wdb_dec_signoff_5`, `wdb_signoff_1` |
 | Flat timing across the hierarchy | met | func SS setup -163.5 ps (ingress inputs), FF hold -15.9 ps into `u_dec3` | `make flat-timing`, `wdb_signoff_1` |
-| Detailed routing | DRC clean | partition no marker; top 2 M4 markers beside the band SRAMs | `wdb_dec_route_5`, `wdb_route_3` |
-| DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition pass; top LVS and DRC pass | `wdb_dec_signoff_4`, `wdb_signoff_1` |
-| Static IR drop | 3% at 1.25x, shared 1.0% partition, 1.4% top | partition 1.24% VDD, 1.43% VSS beside lane 3 (miss; 0.60% in `wdb_dec_signoff_3`); top 0.76% VDD, 1.22% VDD_DEC, 0.87% VSS from the bump map | `wdb_dec_signoff_4`, `wdb_signoff_1` |
-| Power | | partition 26.8 mW in the workload | `wdb_dec_signoff_4` |
-| Partition size | 36,000 cells planned, size check at 48,000 | 36,188 synthesized, 39,766 in the final database | `wdb_dec_signoff_4` |
+| Detailed routing | DRC clean | partition no marker; top 2 M4 markers beside the band SRAMs | `wdb_dec_route_6`, `wdb_route_3` |
+| DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition pass; top LVS and DRC pass | `wdb_dec_signoff_5`, `wdb_signoff_1` |
+| Static IR drop | 3% at 1.25x, shared 1.0% partition, 1.4% top | partition 0.65% (1.43% in `wdb_dec_signoff_4`, with whole stacks removed); top 0.76% VDD, 1.22% VDD_DEC, 0.87% VSS from the bump map | `wdb_dec_signoff_5`, `wdb_signoff_1` |
+| Power | | partition 26.8 mW in the workload | `wdb_dec_signoff_5` |
+| Partition size | 36,000 cells planned, size check at 48,000 | 36,188 synthesized, 39,814 in the final database | `wdb_dec_signoff_5` |
 | Top size | 30,000 cells planned, size check at 60,000 | 35,026 synthesized with flops in RTL polarity (`wdb_place_8`); 44,031 in the last final database (`wdb_signoff_1`) | as named |
 | Outline | partition at most 19,000 um2, top at most 180,000 um2 | 18,802 um2; 176,078 um2 | `wdb_dec_signoff_2`, `wdb_signoff_1` |
-| Total placed cells | about 175,000 synthesized (first estimate 111,000) | 203,303 (4 x 39,818 + 44,031), fill, taps and SRAMs aside | as above |
+| Total placed cells | about 175,000 synthesized (first estimate 111,000) | 203,287 (4 x 39,814 in `wdb_dec_route_6` + 44,031 in `wdb_signoff_1`), fill, taps and SRAMs aside | as named |
 | SLVT share | at most 35% per level | 8.1% partition, 14.3% top | own checks on the final databases |
-| Utilization, partition | about 52% | 50.5% | own checks, `wdb_dec_route_5` |
+| Utilization, partition | about 52% | 50.5% | own checks, `wdb_dec_route_6` |
 | Channels, partition row | at most 12 um, north half | 9.99 um widest; partitions' south edges 0.95 um above the midline | own checks |
-| Clock tree (own limits) | insertion 400/550 ps, skew 100 ps, local skew 50 ps | partition 309.0 / 57.5 / 45.7 ps (met); top 697.7 (mean 504.1) / 240.8 / 186.3 ps (misses; mean 508.8 ps in the trial `wdb_cts_5`) | own checks, `wdb_dec_route_5`, `wdb_route_3` |
+| Clock tree (own limits) | insertion 400/550 ps, skew 100 ps, local skew 50 ps | partition 319.2 / 75.5 / 56.4 ps (local skew miss; 45.7 ps on `wdb_dec_route_5`); top 697.7 (mean 504.1) / 240.8 / 186.3 ps (misses; mean 508.8 ps in the trial `wdb_cts_5`) | own checks, `wdb_dec_route_6`, `wdb_route_3` |
 | Scan shift | every chain flushed, `pwr_en` high, clamps open | 21 chains of the block pass on the final databases | `make scan-sim-wdb` |
 | Clamp proof, four-state reset and power runs | one clamp per output; nothing unknown past the clamps | pass on the final netlists of both levels | `make clamp-proof xsim-reset xsim-power` |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `wdb_dec_signoff_1`, `wdb_signoff_1` |
@@ -63,7 +62,7 @@ typical only, so paths through them are estimates.
 
 Own checks, flat timing and the four-state runs were run with the settings
 that `make signoff` gives them. The partition's own checks are from its
-final database of `wdb_dec_route_5`; flat timing, the scan shift simulation
+final database of `wdb_dec_route_6`; flat timing, the scan shift simulation
 and the four-state runs on final netlists are from the previous final
 databases (`wdb_signoff_1`) and were not run again on the new partition.
 Mutants and coverage of the revised RTL pass in CI (29 of 30 mutants).
