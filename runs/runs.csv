@@ -43,3 +43,4 @@ wdb_dec_signoff_4,wdb_dec,signoff,30.1,0.0,-5.5,0,0,6387,39766,6591a0c,SIGNOFF F
 wdb_cts_5,wdb,cts,17.4,,,16722,,86936,,769dcdf,trial on estimated partition views: trunk and gates at their groups give mean 508.8 ps (629.7 before); global route overflow 16722 in the north strip from 774 hold buffers there; with the kit's delay cells for hold 228 hold buffers and none in the strip
 wdb_dec_route_6,wdb_dec,route,,,,0,0,6389,39814,769dcdf,blocking supply stacks keep their M2-M3 via with an M3 jumper to the nearest whole stack (705 stacks; 678.8 um); detailed routing ends with no marker in 17 passes (43 min at 8 threads); own checks: local skew 56.4 ps fails
 wdb_dec_signoff_5,wdb_dec,signoff,-0.5,-0.5,4.1,0,0,6389,39814,769dcdf,SIGNOFF FAIL 26 pass: IR 0.65% (4.11 mV) passes again; routing LVS DRC clocks hold pass; one miss: setup -0.5 ps at SS at one clock-gate enable in u_pack
+wdb_dec_eco_2,wdb_dec,eco,,,,2,,,,1ea3345,closing ECO on route 6 for setup -0.5 ps: hold repair at its 10 ps margin added 138 buffers and 1691 nets lost their wires; global routing stopped on an overflow of 2 (GRT-0116); not routed

@@ -73,8 +73,10 @@ partition (11,262 violations after its first pass, `wdb_dec_eco_1`). A
 second trial, rerouting only the 12 nets of the markers of
 `wdb_dec_route_3` on the flow's own guides, stopped twice on pins of
 untouched scan-enable nets that a fresh router session found no access to
-(DRT-1231). The stage is kept out of the hand-off and sign-off path until it
-converges.
+(DRT-1231). On route 6, whose one miss is setup -0.5 ps, the stage's hold
+repair at a 10 ps margin added 138 buffers and 1,691 nets lost their wires,
+and global routing then stopped on an overflow of 2 (`wdb_dec_eco_2`). The
+stage is kept out of the hand-off and sign-off path until it converges.
 
 The partition holds about 36,000 cells where the plan estimated 24,000. The
 four codebook slots (limits and offsets) and the two-beat bit buffer of each
