@@ -342,7 +342,10 @@ faults shown by a failing case are listed in the next table.
      - A partition IR run on the revised straps. Shares of 1.1% and 1.3%
        would be met by every first-pass figure (top VDD_DEC 1.22%) without a
        grid change.
-     - Not covered yet (partition IR run on the revised grid)
+     - Covered by the partition's sign-off IR runs on the revised grid:
+       0.60% (``wdb_dec_signoff_3``), 1.43% with the via stacks beside the
+       lane tables removed whole (``wdb_dec_signoff_4``), 0.65% with those
+       rails kept on the straps by M3 jumpers (``wdb_dec_signoff_5``)
    * - V6
      - The shares are given at the run's own power, but the specification
        does not say whether the sign-off IR runs load the grid at 1 or 1.25
