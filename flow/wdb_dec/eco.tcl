@@ -32,10 +32,12 @@ remove_fillers
 
 
 # Repairs against the extracted parasitics, with margin for the slew limit
-# and hold kept
+# and setup. Hold is repaired only where it misses: at a 10 ps margin the
+# round on route 6 added 138 hold buffers where sign-off found hold met,
+# and 1,691 nets lost their wires for a 0.5 ps setup fix (wdb_dec_eco_2).
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 0 -verbose
 detailed_placement
 check_placement -verbose
 
@@ -78,8 +80,10 @@ puts "eco.tcl: [dict size $nets] nets to route again"
 
 # Incremental global routing kept rerouting nets through the partition's
 # full gcells for over an hour on 1,679 changed nets. A plain global route
-# draws guides for the nets without wires only, in seconds.
-global_route -congestion_iterations 30 -verbose
+# draws guides for the nets without wires only, in seconds. A few
+# overflowed tiles are left to detailed routing (on route 6 the guides
+# stopped on an overflow of 2).
+global_route -congestion_iterations 30 -allow_congestion -verbose
 
 # The router can stop on a pin of an untouched net that has lost its access
 # points (DRT-1231). That net's wires go as well, and it is routed again.
@@ -111,7 +115,7 @@ proc eco_detailed_route {block} {
       }
       puts "eco.tcl: round $round, [$net getName] routed again for $pin"
     }
-    global_route -congestion_iterations 30 -verbose
+    global_route -congestion_iterations 30 -allow_congestion -verbose
   }
   error "eco.tcl: detailed routing still stops after 6 rounds"
 }
