@@ -44,4 +44,4 @@ wdb_cts_5,wdb,cts,17.4,,,16722,,86936,,769dcdf,trial on estimated partition view
 wdb_dec_route_6,wdb_dec,route,,,,0,0,6389,39814,769dcdf,blocking supply stacks keep their M2-M3 via with an M3 jumper to the nearest whole stack (705 stacks; 678.8 um); detailed routing ends with no marker in 17 passes (43 min at 8 threads); own checks: local skew 56.4 ps fails
 wdb_dec_signoff_5,wdb_dec,signoff,-0.5,-0.5,4.1,0,0,6389,39814,769dcdf,SIGNOFF FAIL 26 pass: IR 0.65% (4.11 mV) passes again; routing LVS DRC clocks hold pass; one miss: setup -0.5 ps at SS at one clock-gate enable in u_pack
 wdb_dec_eco_2,wdb_dec,eco,,,,2,,,,1ea3345,closing ECO on route 6 for setup -0.5 ps: hold repair at its 10 ps margin added 138 buffers and 1691 nets lost their wires; global routing stopped on an overflow of 2 (GRT-0116); not routed
-wdb_dec_eco_3,wdb_dec,eco,14.9,0.0,,,93,,,8285cec,closing ECO on route 6 with hold at zero margin and guides allowed some congestion: 15 nets rerouted after two DRT-1231 rounds; setup +14.9 ps but detailed routing stalls at 93 markers on three lane 1 nets; not used
+wdb_dec_eco_3,wdb_dec,eco,14.9,0.0,,,93,,,8e556ff,closing ECO on route 6 with hold at zero margin and guides allowed some congestion: 15 nets rerouted after two DRT-1231 rounds; setup +14.9 ps but detailed routing stalls at 93 markers on three lane 1 nets; not used
