@@ -40,9 +40,9 @@ DEC_IN_place     := $(DEC_STAMPS)/floorplan.hash flow/wdb_dec/place.tcl \
 DEC_IN_cts       := $(DEC_STAMPS)/place.hash flow/common/clock.tcl flow/wdb_dec/pre_cts.tcl flow/wdb_dec/cts.tcl
 DEC_IN_route     := $(DEC_STAMPS)/cts.hash
 DEC_IN_final     := $(DEC_STAMPS)/route.hash flow/wdb_dec/final.tcl flow/common/supply_patches.tcl
-DEC_IN_abstract  := $(DEC_STAMPS)/final.hash flow/wdb_dec/views.tcl constraints/wdb_dec
-DEC_IN_eco       := $(DEC_STAMPS)/final.hash flow/wdb_dec/eco.tcl
-DEC_IN_eco_abstract := $(DEC_STAMPS)/eco.hash flow/wdb_dec/views.tcl constraints/wdb_dec
+DEC_IN_eco        = $(DEC_STAMPS)/final.hash flow/wdb_dec/eco.tcl scripts/clock_tree.tcl constraints/wdb_dec \
+                    --text "$(DEC_ECO_ARGS)"
+DEC_IN_abstract  := $(DEC_STAMPS)/eco.hash flow/wdb_dec/views.tcl constraints/wdb_dec
 
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on new content and never on a new date alone.
@@ -54,9 +54,8 @@ $(DEC_STAMPS)/place.hash:     $(DEC_STAMPS)/floorplan.hash
 $(DEC_STAMPS)/cts.hash:       $(DEC_STAMPS)/place.hash
 $(DEC_STAMPS)/route.hash:     $(DEC_STAMPS)/cts.hash
 $(DEC_STAMPS)/final.hash:     $(DEC_STAMPS)/route.hash
-$(DEC_STAMPS)/abstract.hash:  $(DEC_STAMPS)/final.hash
 $(DEC_STAMPS)/eco.hash:       $(DEC_STAMPS)/final.hash
-$(DEC_STAMPS)/eco_abstract.hash: $(DEC_STAMPS)/eco.hash
+$(DEC_STAMPS)/abstract.hash:  $(DEC_STAMPS)/eco.hash
 
 $(DEC_STAMPS)/synth.done: $(DEC_STAMPS)/synth.hash
 	$(DEC_ORFS) clean_synth
@@ -89,10 +88,35 @@ $(DEC_STAMPS)/final.done: $(DEC_STAMPS)/final.hash $(DEC_STAMPS)/route.done
 	$(DEC_ORFS) $(DEC_FINAL_HOOK) do-finish
 	touch $@
 
+# Closing ECO on the routed database (eco.tcl), in a flow variant of its own:
+# threshold-voltage swaps only, so that no cell moves and no wire changes.
+# A clock phase at the slow corner alone brings the local skew under its
+# target; a timing phase at both corners fixes setup under the margin and
+# undoes any swap that leaves a hold miss. The flow's final report then
+# writes the final database, netlist and SPEF of the variant, which is the
+# partition's sign-off database (DEC_FINAL): its views, its GDS, sign-off
+# and the top take it. Where nothing misses, the ECO swaps nothing and the
+# variant equals the flow's final database.
+DEC_FINAL     := $(DEC_BUILD)/results/asap7/wdb_dec/eco
+DEC_ECO_ARGS  := DEC_ECO_SPEF=$(DEC_RESULTS)/6_final.spef DEC_ECO_SKEW_PS=44 DEC_ECO_SETUP_MARGIN_PS=5
+DEC_ECO_ORFS   = $(DEC_ORFS) FLOW_VARIANT=eco
+
+$(DEC_STAMPS)/eco.done: $(DEC_STAMPS)/eco.hash $(DEC_STAMPS)/final.done
+	rm -rf $(DEC_FINAL)
+	mkdir -p $(DEC_FINAL)
+	cp $(DEC_RESULTS)/6_final.odb $(DEC_FINAL)/6_0_eco_in.odb
+	cp $(DEC_RESULTS)/6_final.sdc $(DEC_FINAL)/6_0_eco_in.sdc
+	$(DEC_ECO_ORFS) run RUN_SCRIPT=flow/wdb_dec/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
+	  DEC_ECO_PHASE=clock CORNERS=slow $(DEC_ECO_ARGS)
+	$(DEC_ECO_ORFS) run RUN_SCRIPT=flow/wdb_dec/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
+	  DEC_ECO_PHASE=timing $(DEC_ECO_ARGS)
+	$(DEC_ECO_ORFS) $(DEC_FINAL_HOOK) do-6_report
+	touch $@
+
 # The flow's finish step writes no GDS: stream it from the final DEF with the
 # platform's layer map (SRAM layouts merged in).
-$(DEC_STAMPS)/gds.done: $(DEC_STAMPS)/final.done
-	$(DEC_ORFS) do-gds
+$(DEC_STAMPS)/gds.done: $(DEC_STAMPS)/eco.done
+	$(DEC_ECO_ORFS) do-gds
 	touch $@
 
 # The abstract and each corner's timing model are written in sessions of
@@ -100,40 +124,15 @@ $(DEC_STAMPS)/gds.done: $(DEC_STAMPS)/final.done
 # times the top at the typical corner, whose libraries are named here.
 DEC_TYPICAL_LIBS := TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TC_NLDM_DFF_LIB_FILE) $$(ADDITIONAL_LIBS)'
 
-$(DEC_STAMPS)/abstract.done: $(DEC_STAMPS)/abstract.hash $(DEC_STAMPS)/final.done
+$(DEC_STAMPS)/abstract.done: $(DEC_STAMPS)/abstract.hash $(DEC_STAMPS)/eco.done
 	for view in lef slow typical fast; do \
-	  $(DEC_ORFS) run RUN_SCRIPT=flow/wdb_dec/views.tcl RUN_LOG_NAME_STEM=7_views_$$view \
+	  $(DEC_ECO_ORFS) run RUN_SCRIPT=flow/wdb_dec/views.tcl RUN_LOG_NAME_STEM=7_views_$$view \
 	    DEC_VIEW=$$view $$([ $$view = lef ] || echo CORNERS=$$view) $(DEC_TYPICAL_LIBS); \
 	done
 	touch $@
 
-# Closing ECO on the routed database (eco.tcl), in a flow variant of its own.
-# The flow's final report then extracts it, writes the final netlist and
-# SPEF, and the GDS is streamed again. Its detailed routing has not yet
-# converged in the time of a run, so the hand-off and sign-off still take the
-# partition's final database without it.
-DEC_ECO_RESULTS := $(DEC_BUILD)/results/asap7/wdb_dec/eco
-DEC_ROUTE_DRC   := $(DEC_BUILD)/reports/asap7/wdb_dec/base/5_route_drc.rpt
-
-$(DEC_STAMPS)/eco.done: $(DEC_STAMPS)/eco.hash $(DEC_STAMPS)/gds.done
-	rm -rf $(DEC_ECO_RESULTS)
-	mkdir -p $(DEC_ECO_RESULTS)
-	cp $(DEC_RESULTS)/6_final.odb $(DEC_ECO_RESULTS)/6_0_eco_in.odb
-	cp $(DEC_RESULTS)/6_final.sdc $(DEC_ECO_RESULTS)/6_0_eco_in.sdc
-	$(DEC_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/wdb_dec/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  DEC_ECO_SPEF=$(DEC_RESULTS)/6_final.spef DEC_ECO_DRC=$(DEC_ROUTE_DRC)
-	$(DEC_ORFS) $(DEC_FINAL_HOOK) FLOW_VARIANT=eco do-6_report do-gds
-	touch $@
-
-$(DEC_STAMPS)/eco_abstract.done: $(DEC_STAMPS)/eco_abstract.hash $(DEC_STAMPS)/eco.done
-	for view in lef slow typical fast; do \
-	  $(DEC_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/wdb_dec/views.tcl RUN_LOG_NAME_STEM=7_views_$$view \
-	    DEC_VIEW=$$view $$([ $$view = lef ] || echo CORNERS=$$view) $(DEC_TYPICAL_LIBS); \
-	done
-	touch $@
-
-.PHONY: dec-synth dec-floorplan dec-place dec-cts dec-route dec-final dec-gds dec-abstract dec-eco dec-eco_abstract
-dec-synth dec-floorplan dec-place dec-cts dec-route dec-final dec-gds dec-abstract dec-eco dec-eco_abstract: dec-%: $(DEC_STAMPS)/%.done
+.PHONY: dec-synth dec-floorplan dec-place dec-cts dec-route dec-final dec-eco dec-gds dec-abstract
+dec-synth dec-floorplan dec-place dec-cts dec-route dec-final dec-eco dec-gds dec-abstract: dec-%: $(DEC_STAMPS)/%.done
 
 # Timing, area and congestion summary of a stage's database
 .PHONY: dec-report
@@ -204,7 +203,7 @@ signoff: signoff-build
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step XSIM_NETLIST=$(WDB_RESULTS)/6_final.v \
-	    XSIM_DEC_NETLIST=$(DEC_RESULTS)/6_final.v || failed="$$failed $$step"; \
+	    XSIM_DEC_NETLIST=$(DEC_FINAL)/6_final.v || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
@@ -215,7 +214,7 @@ signoff: signoff-build
 .PHONY: layout-pictures
 layout-pictures:
 	mkdir -p build/pictures
-	convert $(DEC_BUILD)/reports/asap7/wdb_dec/base/final_routing.webp.png \
+	convert $(DEC_BUILD)/reports/asap7/wdb_dec/eco/final_routing.webp.png \
 	  -resize 300x -strip -colors 64 build/pictures/wdb_dec_routing.png
 	convert $(WDB_BUILD)/reports/asap7/wdb/base/final_routing.webp.png \
 	  -resize 400x -strip -colors 64 build/pictures/wdb_routing.png

@@ -2,7 +2,7 @@
 # rules.mk  Hand-off views for chip integration
 # =============================================================================
 # Included by the Makefile after flow/wdb/rules.mk, whose final results
-# (DEC_RESULTS, WDB_RESULTS) the views are made from. make handoff takes the
+# (DEC_FINAL, WDB_RESULTS) the views are made from. make handoff takes the
 # final databases as they are and builds no flow stage, so the flow runs
 # first (make dec-abstract wdb-gds).
 HANDOFF_DIR     := build/handoff
@@ -20,6 +20,8 @@ HANDOFF_WDB_RUN ?=
 HANDOFF_STEP        := bash handoff/step.sh
 HANDOFF_OPENROAD    := openroad -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_DEC_REPORTS := $(subst /results/,/reports/,$(DEC_RESULTS))
+# The partition's views and databases are those of its closing ECO
+# (DEC_FINAL); its scan chain report stays with the flow's floorplan.
 
 # =============================================================================
 # Libraries
@@ -34,7 +36,7 @@ HANDOFF_KIT_slow    := WC
 HANDOFF_KIT_typical := TC
 HANDOFF_KIT_fast    := BC
 handoff_top_libs = $(call handoff_flow,wdb,$(HANDOFF_KIT_$(1))_NLDM_LIB_FILES) \
-                   $(call handoff_flow,wdb,SRAM_LIBS) $(DEC_RESULTS)/wdb_dec_$(1).lib
+                   $(call handoff_flow,wdb,SRAM_LIBS) $(DEC_FINAL)/wdb_dec_$(1).lib
 
 # =============================================================================
 # Steps
@@ -53,10 +55,10 @@ handoff_sdc = $(HANDOFF_STEP) $(1)_$(2).sdc $(HANDOFF_LOGS) env \
   HANDOFF_SDC=constraints/$(1)/$(2).sdc HANDOFF_OUT=$(HANDOFF_VIEWS)/$(1)_$(2).sdc \
   $(HANDOFF_OPENROAD) handoff/write_sdc.tcl
 HANDOFF_RESULTS_wdb     = $(WDB_RESULTS)
-HANDOFF_RESULTS_wdb_dec = $(DEC_RESULTS)
+HANDOFF_RESULTS_wdb_dec = $(DEC_FINAL)
 
 HANDOFF_CHECK_ENV = HANDOFF_TECH_LEF=$(call handoff_flow,wdb,TECH_LEF) \
-                    HANDOFF_WDB_DB=$(WDB_RESULTS)/6_final.odb HANDOFF_DEC_DB=$(DEC_RESULTS)/6_final.odb \
+                    HANDOFF_WDB_DB=$(WDB_RESULTS)/6_final.odb HANDOFF_DEC_DB=$(DEC_FINAL)/6_final.odb \
                     HANDOFF_THREADS=$(HANDOFF_THREADS)
 handoff_check = $(HANDOFF_STEP) check $(HANDOFF_LOGS) env HANDOFF_VIEWS=$(HANDOFF_VIEWS) \
   $(HANDOFF_CHECK_ENV) $(HANDOFF_OPENROAD) -python handoff/check.py
@@ -70,7 +72,7 @@ handoff:
 	rm -rf $(HANDOFF_VIEWS) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_LOGS)
 	$(HANDOFF_STEP) copy $(HANDOFF_LOGS) $(PYTHON) handoff/views.py copy \
-	  --dec-results $(DEC_RESULTS) --wdb-results $(WDB_RESULTS) \
+	  --dec-results $(DEC_FINAL) --wdb-results $(WDB_RESULTS) \
 	  --dec-reports $(HANDOFF_DEC_REPORTS) --wdb-reports $(WDB_REPORTS) --out $(HANDOFF_VIEWS)
 	$(HANDOFF_STEP) wdb.lef $(HANDOFF_LOGS) env HANDOFF_WDB_DB=$(WDB_RESULTS)/6_final.odb \
 	  HANDOFF_WDB_LEF=$(HANDOFF_VIEWS)/wdb.lef HANDOFF_WDB_PINS=$(HANDOFF_VIEWS)/wdb_pins.txt \

@@ -100,7 +100,9 @@ proc clock_spread {sinks} {
 # a pair counts whether or not the mode's case analysis enables its path.
 # The group of a pair is its clock, or what the command prefix group returns
 # for clock, launch instance and capture instance; an empty group drops it.
-proc clock_local_skew {sinks {group ""}} {
+# With a limit `over`, every pair whose skew exceeds it in either direction is
+# appended to ::clock_pairs_over as {skew launch_pin capture_pin}.
+proc clock_local_skew {sinks {group ""} {over ""}} {
   set by_instance [dict create]
   dict for {pin entry} $sinks {
     dict set by_instance [lindex $entry 2] $pin
@@ -125,6 +127,9 @@ proc clock_local_skew {sinks {group ""}} {
       set key [expr {$group eq "" ? $clock : [{*}$group $clock $start_inst $inst]}]
       if {$key eq ""} continue
       set skew [expr {$capture - $launch}]
+      if {$over ne "" && abs($skew) > $over} {
+        lappend ::clock_pairs_over [list $skew $start_name $capture_pin]
+      }
       if {![dict exists $result $key]} {
         dict set result $key [list 0 0.0 {} 0.0 {}]
       }

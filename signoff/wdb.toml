@@ -15,7 +15,7 @@ gds   = "build/wdb/results/asap7/wdb/base/6_final.gds"
 # abstract drawn from the partition's floorplan, before the partition is
 # routed.
 [vars]
-dec_views = "build/wdb_dec/results/asap7/wdb_dec/base"
+dec_views = "build/wdb_dec/results/asap7/wdb_dec/eco"
 
 [[macro]]
 name = "wdb_dec"

@@ -6,8 +6,8 @@ design  = "designs/wdb_dec.json"
 
 [files]
 synth = "build/wdb_dec/results/asap7/wdb_dec/base/1_2_yosys.v"
-odb   = "build/wdb_dec/results/asap7/wdb_dec/base/6_final.odb"
-gds   = "build/wdb_dec/results/asap7/wdb_dec/base/6_final.gds"
+odb   = "build/wdb_dec/results/asap7/wdb_dec/eco/6_final.odb"
+gds   = "build/wdb_dec/results/asap7/wdb_dec/eco/6_final.gds"
 
 # Port budgets: every crossing of the partition edge spends 40% of the cycle
 # inside the partition and 60% outside, so 600 ps of each cycle is outside

@@ -26,7 +26,7 @@ ifeq ($(WDB_VIEWS),early)
 DEC_VIEW_DIR  := $(DEC_EARLY)
 DEC_VIEWS_ON  := $(DEC_EARLY)/views.done
 else
-DEC_VIEW_DIR  := $(DEC_RESULTS)
+DEC_VIEW_DIR  := $(DEC_FINAL)
 DEC_VIEWS_ON  := $(DEC_STAMPS)/abstract.done
 endif
 # Expanded when a stage runs, once the views it depends on are built. The top's
@@ -34,7 +34,7 @@ endif
 WDB_DEC_LEF    = $(or $(wildcard $(DEC_VIEW_DIR)/wdb_dec.lef),$(DEC_PLAN_LEF))
 WDB_DEC_SLOW   = $(wildcard $(DEC_VIEW_DIR)/wdb_dec_slow.lib)
 WDB_DEC_FAST   = $(wildcard $(DEC_VIEW_DIR)/wdb_dec_fast.lib)
-WDB_DEC_GDS    = $(wildcard $(DEC_RESULTS)/6_final.gds)
+WDB_DEC_GDS    = $(wildcard $(DEC_FINAL)/6_final.gds)
 
 $(DEC_EARLY)/views.done: $(DEC_STAMPS)/cts.done flow/wdb_dec/views.tcl
 	for view in lef slow typical fast; do \

@@ -1,129 +1,250 @@
 # =============================================================================
 # eco.tcl  Decode partition closing ECO on the routed database
 # =============================================================================
-# Sign-off of the routed partition found slews over the limit, a setup miss
-# of a few ps on a lane's pointer loop and two M4 spacing markers that the
-# router left beside the lane table SRAMs. This round repairs them on the
-# final database with its extracted parasitics and reroutes only the nets
-# that changed.
+# The last misses of a routed partition are fixed by threshold-voltage swaps
+# alone. A cell of the kit has the same footprint and pins in each of its
+# three flavors (R, L, SL), so a swap moves no cell and touches no wire: the
+# routing, its parasitics and the router's clean result stand, and only the
+# GDS is streamed again.
+#
+# Two earlier rounds that repaired with new and resized cells rerouted too
+# much: at a 10 ps hold margin 1,691 nets lost their wires and global
+# routing stopped on an overflow (wdb_dec_eco_2); with hold repaired only
+# where it missed, 15 nets were rerouted but detailed routing stalled at 93
+# markers on three nets of lane 1 (wdb_dec_eco_3).
+#
+# The stage runs twice, one session a phase (DEC_ECO_PHASE):
+#   clock   the slow corner alone, as the own clock check reads it: the
+#           clock cells that drive the later sink of a pair over the local
+#           skew target get the next faster flavor, round by round;
+#   timing  both corners: cells on setup paths under the margin get the
+#           next faster flavor, and any cell whose swap leaves a hold miss at
+#           the fast corner gets its flavor back.
+# A phase that ends with a miss left stops the stage with an error.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 
-set block [ord::get_db_block]
-foreach corner {slow fast} {
+set phase $::env(DEC_ECO_PHASE)
+switch -- $phase {
+  clock   { set input 6_0_eco_in;    set output 6_0_eco_clock }
+  timing  { set input 6_0_eco_clock; set output 6_1_fill }
+  default { error "eco.tcl: unknown phase $phase" }
+}
+load_design $input.odb $input.sdc
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : {}}]
+foreach corner $corners {
   read_spef -corner $corner $::env(DEC_ECO_SPEF)
 }
+if {[llength $corners] == 0} {
+  read_spef $::env(DEC_ECO_SPEF)
+}
+set block [ord::get_db_block]
 
-proc report_state {label} {
+# -----------------------------------------------------------------------------
+# Flavors
+# -----------------------------------------------------------------------------
+set ::eco_flavors {R L SL}
+
+# The master of the same cell one flavor faster (step 1) or slower (step -1),
+# or an empty string where there is none or the library lacks it
+proc eco_twin {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavor]} {
+    return ""
+  }
+  set index [expr {[lsearch $::eco_flavors $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $::eco_flavors]} {
+    return ""
+  }
+  set twin $base[lindex $::eco_flavors $index]
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+# Swaps made, instance -> original master, so that a swap can be undone and
+# the stage can report what it changed
+set ::eco_swaps [dict create]
+
+proc eco_swap {inst twin} {
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  if {![dict exists $::eco_swaps $name]} {
+    dict set ::eco_swaps $name $master
+  }
+  replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+}
+
+proc eco_report {label} {
   puts "\n== $label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_check_types -max_slew -violators -format end
-}
-report_state "before the ECO"
-
-# Cells as they stand, to find what the repairs change
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
 }
 
-remove_fillers
-
-
-# Repairs against the extracted parasitics, with margin for the slew limit
-# and setup. Hold is repaired only where it misses: at a 10 ps margin the
-# round on route 6 added 138 hold buffers where sign-off found hold met,
-# and 1,691 nets lost their wires for a 0.5 ps setup fix (wdb_dec_eco_2).
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 0 -verbose
-detailed_placement
-check_placement -verbose
-
-# Nets on new, resized or moved cells lose their wires
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
+# -----------------------------------------------------------------------------
+# Phase clock: local skew
+# -----------------------------------------------------------------------------
+# The own clock check's measure (scripts/clock_tree.tcl) on the functional
+# mode, at the slow corner, from the extracted parasitics.
+proc eco_clock_driver {pin_name} {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  return [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
 }
 
-# So do the nets of the router's own remaining markers
-set report [open $::env(DEC_ECO_DRC)]
-foreach line [split [read $report] "\n"] {
-  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco.tcl: net $name of the router's report not found"
-    }
-    dict set nets $name $net
-  }
-}
-close $report
-
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco.tcl: [dict size $nets] nets to route again"
-
-# Incremental global routing kept rerouting nets through the partition's
-# full gcells for over an hour on 1,679 changed nets. A plain global route
-# draws guides for the nets without wires only, in seconds. A few
-# overflowed tiles are left to detailed routing (on route 6 the guides
-# stopped on an overflow of 2).
-global_route -congestion_iterations 30 -allow_congestion -verbose
-
-# The router can stop on a pin of an untouched net that has lost its access
-# points (DRT-1231). That net's wires go as well, and it is routed again.
-proc eco_detailed_route {block} {
-  set log $::env(LOG_DIR)/6_0_eco_route.log
+proc eco_clock_phase {} {
+  set ::clock_tree_built 1
+  read_sdc constraints/wdb_dec/func.sdc
+  source scripts/clock_tree.tcl
+  set target $::env(DEC_ECO_SKEW_PS)
   for {set round 1} {$round <= 6} {incr round} {
-    set command [list detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-                   -verbose 1 -droute_end_iter 20]
-    if {![catch {tee -file $log $command} message]} {
+    set sinks [clock_sinks {wdb_dec}]
+    set ::clock_pairs_over {}
+    set local [clock_local_skew $sinks "" $target]
+    lassign [dict get $local clk] pairs late - early -
+    puts [format "eco.tcl: clock round %d, local skew %.1f ps (later %.1f, earlier %.1f), %d pairs over %.1f" \
+      $round [expr {max($late, -$early)}] $late [expr {-$early}] [llength $::clock_pairs_over] $target]
+    if {[llength $::clock_pairs_over] == 0} {
       return
     }
-    if {$message ne "DRT-1231"} {
-      error $message
+    # The driver of each pair's later sink is made faster, unless it also
+    # drives the earlier sink of another pair over the target
+    set late_drivers [dict create]
+    set early_drivers [dict create]
+    foreach pair $::clock_pairs_over {
+      lassign $pair skew launch capture
+      lassign [expr {$skew > 0 ? [list $capture $launch] : [list $launch $capture]}] later earlier
+      dict incr late_drivers [get_full_name [eco_clock_driver $later]]
+      dict incr early_drivers [get_full_name [eco_clock_driver $earlier]]
     }
-    set channel [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {[llength $pins] == 0} {
-      error "eco.tcl: DRT-1231 without a pin in $log"
+    set swapped 0
+    dict for {name count} $late_drivers {
+      if {[dict exists $early_drivers $name]} continue
+      set inst [get_cells $name]
+      set twin [eco_twin [get_property $inst ref_name] 1]
+      if {$twin eq ""} continue
+      eco_swap $inst $twin
+      incr swapped
     }
-    foreach {- pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco.tcl: instance of $pin not found"
-      }
-      set net [[$inst findITerm [file tail $pin]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco.tcl: round $round, [$net getName] routed again for $pin"
+    puts "eco.tcl: clock round $round, $swapped clock cells one flavor faster"
+    if {$swapped == 0} {
+      error "eco.tcl: local skew over $target ps and no clock cell left to swap"
     }
-    global_route -congestion_iterations 30 -allow_congestion -verbose
   }
-  error "eco.tcl: detailed routing still stops after 6 rounds"
+  error "eco.tcl: local skew still over $target ps after 6 rounds"
 }
-eco_detailed_route $block
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# -----------------------------------------------------------------------------
+# Phase timing: setup, then hold
+# -----------------------------------------------------------------------------
+# Clock gates and tree buffers are left alone here: their flavor sets the
+# clock's arrival, which the clock phase has settled.
+proc eco_data_cell {inst} {
+  set master [get_property $inst ref_name]
+  return [expr {![string match ICG* $master] && ![string match clkbuf* [get_full_name $inst]]
+                && ![string match clkload* [get_full_name $inst]]}]
+}
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Names of the cells on the data paths of some path ends, each once
+proc eco_path_cells {ends} {
+  set names [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst ne "NULL" && [get_full_name $inst] ne ""} {
+        dict set names [get_full_name $inst] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+proc eco_setup_phase {margin} {
+  for {set round 1} {$round <= 8} {incr round} {
+    # Paths are read as soon as they are found, before any other timing
+    # command or swap: a path end read after another query crashed the
+    # session (PathExpanded, signal 11)
+    set worst [sta::worst_slack_cmd max]
+    set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 \
+                -endpoint_path_count 1]
+    set count [llength $ends]
+    set names [eco_path_cells $ends]
+    puts [format "eco.tcl: setup round %d, %d endpoints under %.1f ps, worst %.2f ps" $round \
+      $count [expr {$margin * 1e12}] [expr {$worst * 1e12}]]
+    if {$count == 0} {
+      return
+    }
+    set swapped 0
+    foreach name $names {
+      set inst [get_cells $name]
+      if {![eco_data_cell $inst]} continue
+      set twin [eco_twin [get_property $inst ref_name] 1]
+      if {$twin eq ""} continue
+      eco_swap $inst $twin
+      incr swapped
+    }
+    puts "eco.tcl: setup round $round, $swapped cells one flavor faster"
+    if {$swapped == 0} {
+      error "eco.tcl: setup under the margin and no cell left to swap"
+    }
+  }
+  error "eco.tcl: setup still under the margin after 8 rounds"
+}
+
+# A swapped cell on a path that misses hold gets its flavor back
+proc eco_hold_phase {} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+    set count [llength $ends]
+    set names [eco_path_cells $ends]
+    puts "eco.tcl: hold round $round, $count endpoints missing hold"
+    if {$count == 0} {
+      return
+    }
+    set undone 0
+    foreach name $names {
+      set inst [get_cells $name]
+      if {[dict exists $::eco_swaps $name] && [get_property $inst ref_name] ne [dict get $::eco_swaps $name]} {
+        replace_cell $inst [lindex [get_lib_cells */[dict get $::eco_swaps $name]] 0]
+        incr undone
+      }
+    }
+    if {$undone == 0} {
+      error "eco.tcl: hold missed on paths without a swapped cell"
+    }
+    puts "eco.tcl: hold round $round, $undone swaps undone"
+  }
+  error "eco.tcl: hold still missed after 4 rounds"
+}
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+eco_report "before the $phase phase"
+if {$phase eq "clock"} {
+  eco_clock_phase
+} else {
+  eco_setup_phase [expr {$::env(DEC_ECO_SETUP_MARGIN_PS) * 1e-12}]
+  eco_hold_phase
+  if {[sta::worst_slack_cmd max] < 0} {
+    error "eco.tcl: setup missed again once hold swaps were undone"
+  }
+}
+eco_report "after the $phase phase"
+
+set changed 0
+dict for {name master} $::eco_swaps {
+  set now [get_property [get_cells $name] ref_name]
+  if {$now ne $master} {
+    puts "eco.tcl: swap $name $master -> $now"
+    incr changed
+  }
+}
+puts "eco.tcl: $phase phase, $changed cells in another flavor"
+
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+if {$phase eq "clock"} {
+  # The functional mode was read for the skew measure; the flow's
+  # constraints go on unchanged
+  file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/$output.sdc
+} else {
+  orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
+}
