@@ -23,8 +23,8 @@ wdb_dec,excepted_endpoints,0
 wdb_dec,exceptions,2
 wdb_dec,hold_slack_ns,0.004142
 wdb_dec,period_ns,1
-wdb_dec,power_mw,26.7929
-wdb_dec,setup_slack_ns,-0.000517
+wdb_dec,power_mw,26.8027
+wdb_dec,setup_slack_ns,0.039482
 wdb_dec,synth_cells,36188
 wdb_dec,timed_endpoints,38470
 wdb_dec,wire_length_um,281404

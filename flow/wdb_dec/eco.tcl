@@ -74,6 +74,22 @@ proc eco_swap {inst twin} {
   replace_cell $inst [lindex [get_lib_cells */$twin] 0]
 }
 
+# Each named cell one flavor faster, where it has a faster twin and the
+# command prefix keep (if given) accepts it; returns how many were swapped
+proc eco_faster {names {keep ""}} {
+  set swapped 0
+  foreach name $names {
+    set inst [get_cells $name]
+    if {$keep ne "" && ![{*}$keep $inst]} continue
+    set twin [eco_twin [get_property $inst ref_name] 1]
+    if {$twin ne ""} {
+      eco_swap $inst $twin
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 proc eco_report {label} {
   puts "\n== $label"
   report_worst_slack -max -digits 2
@@ -115,15 +131,13 @@ proc eco_clock_phase {} {
       dict incr late_drivers [get_full_name [eco_clock_driver $later]]
       dict incr early_drivers [get_full_name [eco_clock_driver $earlier]]
     }
-    set swapped 0
-    dict for {name count} $late_drivers {
-      if {[dict exists $early_drivers $name]} continue
-      set inst [get_cells $name]
-      set twin [eco_twin [get_property $inst ref_name] 1]
-      if {$twin eq ""} continue
-      eco_swap $inst $twin
-      incr swapped
+    set names {}
+    foreach name [dict keys $late_drivers] {
+      if {![dict exists $early_drivers $name]} {
+        lappend names $name
+      }
     }
+    set swapped [eco_faster $names]
     puts "eco.tcl: clock round $round, $swapped clock cells one flavor faster"
     if {$swapped == 0} {
       error "eco.tcl: local skew over $target ps and no clock cell left to swap"
@@ -172,15 +186,7 @@ proc eco_setup_phase {margin} {
     if {$count == 0} {
       return
     }
-    set swapped 0
-    foreach name $names {
-      set inst [get_cells $name]
-      if {![eco_data_cell $inst]} continue
-      set twin [eco_twin [get_property $inst ref_name] 1]
-      if {$twin eq ""} continue
-      eco_swap $inst $twin
-      incr swapped
-    }
+    set swapped [eco_faster $names eco_data_cell]
     puts "eco.tcl: setup round $round, $swapped cells one flavor faster"
     if {$swapped == 0} {
       error "eco.tcl: setup under the margin and no cell left to swap"
