@@ -40,7 +40,7 @@ DEC_IN_place     := $(DEC_STAMPS)/floorplan.hash flow/wdb_dec/place.tcl \
 DEC_IN_cts       := $(DEC_STAMPS)/place.hash flow/common/clock.tcl flow/wdb_dec/pre_cts.tcl flow/wdb_dec/cts.tcl
 DEC_IN_route     := $(DEC_STAMPS)/cts.hash
 DEC_IN_final     := $(DEC_STAMPS)/route.hash flow/wdb_dec/final.tcl flow/common/supply_patches.tcl
-DEC_IN_eco        = $(DEC_STAMPS)/final.hash flow/wdb_dec/eco.tcl scripts/clock_tree.tcl constraints/wdb_dec \
+DEC_IN_eco        = $(DEC_STAMPS)/final.hash flow/common/eco.tcl scripts/clock_tree.tcl constraints/wdb_dec \
                     --text "$(DEC_ECO_ARGS)"
 DEC_IN_abstract  := $(DEC_STAMPS)/eco.hash flow/wdb_dec/views.tcl constraints/wdb_dec
 
@@ -88,17 +88,19 @@ $(DEC_STAMPS)/final.done: $(DEC_STAMPS)/final.hash $(DEC_STAMPS)/route.done
 	$(DEC_ORFS) $(DEC_FINAL_HOOK) do-finish
 	touch $@
 
-# Closing ECO on the routed database (eco.tcl), in a flow variant of its own:
-# threshold-voltage swaps only, so that no cell moves and no wire changes.
-# A clock phase at the slow corner alone brings the local skew under its
-# target; a timing phase at both corners fixes setup under the margin and
-# undoes any swap that leaves a hold miss. The flow's final report then
-# writes the final database, netlist and SPEF of the variant, which is the
-# partition's sign-off database (DEC_FINAL): its views, its GDS, sign-off
-# and the top take it. Where nothing misses, the ECO swaps nothing and the
-# variant equals the flow's final database.
+# Closing ECO on the routed database (flow/common/eco.tcl), in a flow
+# variant of its own: threshold-voltage swaps only, so that no cell moves and
+# no wire changes. A clock phase at the slow corner alone brings the local
+# skew under its target; a timing phase at both corners fixes setup under
+# the margin and hold misses. The flow's final report then writes the final
+# database, netlist and SPEF of the variant, which is the partition's
+# sign-off database (DEC_FINAL): its views, its GDS, sign-off and the top
+# take it. Where nothing misses, the ECO swaps nothing and the variant equals
+# the flow's final database. eco_args gives a level's ($(1)) settings.
+eco_args = ECO_SPEF=$(2)/6_final.spef ECO_FUNC_SDC=constraints/$(1)/func.sdc ECO_SINK_SKIP=wdb_dec \
+           ECO_SKEW_PS=44 ECO_SETUP_MARGIN_PS=5
 DEC_FINAL     := $(DEC_BUILD)/results/asap7/wdb_dec/eco
-DEC_ECO_ARGS  := DEC_ECO_SPEF=$(DEC_RESULTS)/6_final.spef DEC_ECO_SKEW_PS=44 DEC_ECO_SETUP_MARGIN_PS=5
+DEC_ECO_ARGS  := $(call eco_args,wdb_dec,$(DEC_RESULTS))
 DEC_ECO_ORFS   = $(DEC_ORFS) FLOW_VARIANT=eco
 
 $(DEC_STAMPS)/eco.done: $(DEC_STAMPS)/eco.hash $(DEC_STAMPS)/final.done
@@ -106,10 +108,10 @@ $(DEC_STAMPS)/eco.done: $(DEC_STAMPS)/eco.hash $(DEC_STAMPS)/final.done
 	mkdir -p $(DEC_FINAL)
 	cp $(DEC_RESULTS)/6_final.odb $(DEC_FINAL)/6_0_eco_in.odb
 	cp $(DEC_RESULTS)/6_final.sdc $(DEC_FINAL)/6_0_eco_in.sdc
-	$(DEC_ECO_ORFS) run RUN_SCRIPT=flow/wdb_dec/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
-	  DEC_ECO_PHASE=clock CORNERS=slow $(DEC_ECO_ARGS)
-	$(DEC_ECO_ORFS) run RUN_SCRIPT=flow/wdb_dec/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
-	  DEC_ECO_PHASE=timing $(DEC_ECO_ARGS)
+	$(DEC_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
+	  ECO_PHASE=clock CORNERS=slow $(DEC_ECO_ARGS)
+	$(DEC_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
+	  ECO_PHASE=timing $(DEC_ECO_ARGS)
 	$(DEC_ECO_ORFS) $(DEC_FINAL_HOOK) do-6_report
 	touch $@
 
@@ -202,7 +204,7 @@ signoff-wdb:
 signoff: signoff-build
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step XSIM_NETLIST=$(WDB_RESULTS)/6_final.v \
+	  $(MAKE) --no-print-directory $$step XSIM_NETLIST=$(WDB_FINAL)/6_final.v \
 	    XSIM_DEC_NETLIST=$(DEC_FINAL)/6_final.v || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
@@ -216,5 +218,5 @@ layout-pictures:
 	mkdir -p build/pictures
 	convert $(DEC_BUILD)/reports/asap7/wdb_dec/eco/final_routing.webp.png \
 	  -resize 300x -strip -colors 64 build/pictures/wdb_dec_routing.png
-	convert $(WDB_BUILD)/reports/asap7/wdb/base/final_routing.webp.png \
+	convert $(WDB_BUILD)/reports/asap7/wdb/eco/final_routing.webp.png \
 	  -resize 400x -strip -colors 64 build/pictures/wdb_routing.png

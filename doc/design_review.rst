@@ -345,7 +345,8 @@ faults shown by a failing case are listed in the next table.
      - Covered by the partition's sign-off IR runs on the revised grid:
        0.60% (``wdb_dec_signoff_3``), 1.43% with the via stacks beside the
        lane tables removed whole (``wdb_dec_signoff_4``), 0.65% with those
-       rails kept on the straps by M3 jumpers (``wdb_dec_signoff_5``)
+       rails kept on the straps by M3 jumpers (``wdb_dec_signoff_5``), and
+       0.65% again on the closing ECO's database (``wdb_dec_signoff_7``)
    * - V6
      - The shares are given at the run's own power, but the specification
        does not say whether the sign-off IR runs load the grid at 1 or 1.25

@@ -2,7 +2,7 @@
 # rules.mk  Hand-off views for chip integration
 # =============================================================================
 # Included by the Makefile after flow/wdb/rules.mk, whose final results
-# (DEC_FINAL, WDB_RESULTS) the views are made from. make handoff takes the
+# (DEC_FINAL, WDB_FINAL) the views are made from. make handoff takes the
 # final databases as they are and builds no flow stage, so the flow runs
 # first (make dec-abstract wdb-gds).
 HANDOFF_DIR     := build/handoff
@@ -44,7 +44,7 @@ handoff_top_libs = $(call handoff_flow,wdb,$(HANDOFF_KIT_$(1))_NLDM_LIB_FILES) \
 # The top's model at one corner ($(1)), in a session of its own
 handoff_model = $(HANDOFF_STEP) wdb_$(1).lib $(HANDOFF_LOGS) env HANDOFF_CORNER=$(1) \
   HANDOFF_LIBS="$(call handoff_top_libs,$(1))" \
-  HANDOFF_WDB_DB=$(WDB_RESULTS)/6_final.odb HANDOFF_WDB_SPEF=$(WDB_RESULTS)/6_final.spef \
+  HANDOFF_WDB_DB=$(WDB_FINAL)/6_final.odb HANDOFF_WDB_SPEF=$(WDB_FINAL)/6_final.spef \
   HANDOFF_SDC=constraints/wdb/func.sdc HANDOFF_OUT=$(HANDOFF_VIEWS)/wdb_$(1).lib \
   $(HANDOFF_OPENROAD) handoff/wdb_model.tcl
 
@@ -54,11 +54,11 @@ handoff_sdc = $(HANDOFF_STEP) $(1)_$(2).sdc $(HANDOFF_LOGS) env \
   HANDOFF_DB=$(HANDOFF_RESULTS_$(1))/6_final.odb HANDOFF_SPEF=$(HANDOFF_RESULTS_$(1))/6_final.spef \
   HANDOFF_SDC=constraints/$(1)/$(2).sdc HANDOFF_OUT=$(HANDOFF_VIEWS)/$(1)_$(2).sdc \
   $(HANDOFF_OPENROAD) handoff/write_sdc.tcl
-HANDOFF_RESULTS_wdb     = $(WDB_RESULTS)
+HANDOFF_RESULTS_wdb     = $(WDB_FINAL)
 HANDOFF_RESULTS_wdb_dec = $(DEC_FINAL)
 
 HANDOFF_CHECK_ENV = HANDOFF_TECH_LEF=$(call handoff_flow,wdb,TECH_LEF) \
-                    HANDOFF_WDB_DB=$(WDB_RESULTS)/6_final.odb HANDOFF_DEC_DB=$(DEC_FINAL)/6_final.odb \
+                    HANDOFF_WDB_DB=$(WDB_FINAL)/6_final.odb HANDOFF_DEC_DB=$(DEC_FINAL)/6_final.odb \
                     HANDOFF_THREADS=$(HANDOFF_THREADS)
 handoff_check = $(HANDOFF_STEP) check $(HANDOFF_LOGS) env HANDOFF_VIEWS=$(HANDOFF_VIEWS) \
   $(HANDOFF_CHECK_ENV) $(HANDOFF_OPENROAD) -python handoff/check.py
@@ -72,9 +72,9 @@ handoff:
 	rm -rf $(HANDOFF_VIEWS) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_LOGS)
 	$(HANDOFF_STEP) copy $(HANDOFF_LOGS) $(PYTHON) handoff/views.py copy \
-	  --dec-results $(DEC_FINAL) --wdb-results $(WDB_RESULTS) \
+	  --dec-results $(DEC_FINAL) --wdb-results $(WDB_FINAL) \
 	  --dec-reports $(HANDOFF_DEC_REPORTS) --wdb-reports $(WDB_REPORTS) --out $(HANDOFF_VIEWS)
-	$(HANDOFF_STEP) wdb.lef $(HANDOFF_LOGS) env HANDOFF_WDB_DB=$(WDB_RESULTS)/6_final.odb \
+	$(HANDOFF_STEP) wdb.lef $(HANDOFF_LOGS) env HANDOFF_WDB_DB=$(WDB_FINAL)/6_final.odb \
 	  HANDOFF_WDB_LEF=$(HANDOFF_VIEWS)/wdb.lef HANDOFF_WDB_PINS=$(HANDOFF_VIEWS)/wdb_pins.txt \
 	  $(HANDOFF_OPENROAD) handoff/wdb_abstract.tcl
 	$(call handoff_model,slow)

@@ -45,3 +45,6 @@ wdb_dec_route_6,wdb_dec,route,,,,0,0,6389,39814,769dcdf,blocking supply stacks k
 wdb_dec_signoff_5,wdb_dec,signoff,-0.5,-0.5,4.1,0,0,6389,39814,769dcdf,SIGNOFF FAIL 26 pass: IR 0.65% (4.11 mV) passes again; routing LVS DRC clocks hold pass; one miss: setup -0.5 ps at SS at one clock-gate enable in u_pack
 wdb_dec_eco_2,wdb_dec,eco,,,,2,,,,1ea3345,closing ECO on route 6 for setup -0.5 ps: hold repair at its 10 ps margin added 138 buffers and 1691 nets lost their wires; global routing stopped on an overflow of 2 (GRT-0116); not routed
 wdb_dec_eco_3,wdb_dec,eco,14.9,0.0,,,93,,,8e556ff,closing ECO on route 6 with hold at zero margin and guides allowed some congestion: 15 nets rerouted after two DRT-1231 rounds; setup +14.9 ps but detailed routing stalls at 93 markers on three lane 1 nets; not used
+wdb_dec_eco_4,wdb_dec,eco,39.5,0.0,4.1,,0,6389,39814,112404a,closing ECO on route 6 by threshold-voltage swaps only (no cell moved, no wire changed): clock phase 31 lane 1 clock gates one flavor faster (local skew 56.4 to 43.9 ps); timing phase 5 cells on the one setup miss to SL (-0.52 to +39.48 ps by the flow's final report); hold +4.14 ps unchanged
+wdb_dec_signoff_6,wdb_dec,signoff,39.5,0.0,4.1,0,0,6389,39814,112404a,SIGNOFF FAIL 27 pass on the ECO database: the only failure is the obsolete pending row for slack (nothing fails under it); IR power routing LVS DRC clocks pass
+wdb_dec_signoff_7,wdb_dec,signoff,39.5,0.0,4.1,0,0,6389,39814,ca6b9e8,SIGNOFF PASS 28 pass on the closing ECO database (wdb_dec_eco_4 on route 6): setup +39.5 ps hold +4.1 ps; routing LVS DRC clocks IR power pass; own checks all pass (local skew 43.9 ps)

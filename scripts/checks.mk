@@ -14,7 +14,7 @@ CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 # The final databases by default. An empty SPEF makes the clock check
 # estimate parasitics from placement, for a database before routing.
 CHECKS_DEC_FINAL ?= build/wdb_dec/results/asap7/wdb_dec/eco
-CHECKS_WDB_FINAL ?= build/wdb/results/asap7/wdb/base
+CHECKS_WDB_FINAL ?= build/wdb/results/asap7/wdb/eco
 
 CHECKS_DEC_DB   ?= $(CHECKS_DEC_FINAL)/6_final.odb
 CHECKS_DEC_SPEF ?= $(CHECKS_DEC_FINAL)/6_final.spef

@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/wdb/results/asap7/wdb/base/1_2_yosys.v"
-odb   = "build/wdb/results/asap7/wdb/base/6_final.odb"
-gds   = "build/wdb/results/asap7/wdb/base/6_final.gds"
+odb   = "build/wdb/results/asap7/wdb/eco/6_final.odb"
+gds   = "build/wdb/results/asap7/wdb/eco/6_final.gds"
 
 # The partition's views, written by its flow from its final database. CI's
 # early check of the top's netlist sets dec_views to a folder with the

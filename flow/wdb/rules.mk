@@ -75,6 +75,8 @@ WDB_IN_cts       := $(WDB_STAMPS)/place.hash flow/common/clock.tcl flow/wdb/pre_
                     flow/wdb/partition_clock.tcl flow/wdb/cts.tcl
 WDB_IN_route     := $(WDB_STAMPS)/cts.hash
 WDB_IN_final      = $(WDB_STAMPS)/route.hash flow/wdb/final.tcl flow/common/supply_patches.tcl $(WDB_DEC_GDS)
+WDB_IN_eco        = $(WDB_STAMPS)/final.hash flow/common/eco.tcl scripts/clock_tree.tcl constraints/wdb \
+                    --text "$(WDB_ECO_ARGS)"
 
 $(WDB_STAMPS)/%.hash: FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $(WDB_IN_$*)
@@ -86,6 +88,7 @@ $(WDB_STAMPS)/place.hash:     $(WDB_STAMPS)/floorplan.hash
 $(WDB_STAMPS)/cts.hash:       $(WDB_STAMPS)/place.hash
 $(WDB_STAMPS)/route.hash:     $(WDB_STAMPS)/cts.hash
 $(WDB_STAMPS)/final.hash:     $(WDB_STAMPS)/route.hash
+$(WDB_STAMPS)/eco.hash:       $(WDB_STAMPS)/final.hash
 
 # Synthesis reads the partition's abstract: the final one where it is built,
 # else the one drawn from the partition's floorplan.
@@ -119,13 +122,31 @@ $(WDB_STAMPS)/final.done: $(WDB_STAMPS)/final.hash $(WDB_STAMPS)/route.done
 	$(WDB_ORFS) do-finish
 	touch $@
 
-# GDS streamed from the final DEF, with the partition's and the SRAMs' layouts
-$(WDB_STAMPS)/gds.done: $(WDB_STAMPS)/final.done
-	$(WDB_ORFS) do-gds
+# Closing ECO on the routed top, as for the partition (threshold-voltage
+# swaps only); its variant is the top's sign-off database (WDB_FINAL)
+WDB_FINAL    := $(WDB_BUILD)/results/asap7/wdb/eco
+WDB_ECO_ARGS := $(call eco_args,wdb,$(WDB_RESULTS))
+WDB_ECO_ORFS  = $(WDB_ORFS) FLOW_VARIANT=eco
+
+$(WDB_STAMPS)/eco.done: $(WDB_STAMPS)/eco.hash $(WDB_STAMPS)/final.done
+	rm -rf $(WDB_FINAL)
+	mkdir -p $(WDB_FINAL)
+	cp $(WDB_RESULTS)/6_final.odb $(WDB_FINAL)/6_0_eco_in.odb
+	cp $(WDB_RESULTS)/6_final.sdc $(WDB_FINAL)/6_0_eco_in.sdc
+	$(WDB_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
+	  ECO_PHASE=clock CORNERS=slow $(WDB_ECO_ARGS)
+	$(WDB_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
+	  ECO_PHASE=timing $(WDB_ECO_ARGS)
+	$(WDB_ECO_ORFS) do-6_report
 	touch $@
 
-.PHONY: wdb-synth wdb-floorplan wdb-place wdb-cts wdb-route wdb-final wdb-gds
-wdb-synth wdb-floorplan wdb-place wdb-cts wdb-route wdb-final wdb-gds: wdb-%: $(WDB_STAMPS)/%.done
+# GDS streamed from the final DEF, with the partition's and the SRAMs' layouts
+$(WDB_STAMPS)/gds.done: $(WDB_STAMPS)/eco.done
+	$(WDB_ECO_ORFS) do-gds
+	touch $@
+
+.PHONY: wdb-synth wdb-floorplan wdb-place wdb-cts wdb-route wdb-final wdb-eco wdb-gds
+wdb-synth wdb-floorplan wdb-place wdb-cts wdb-route wdb-final wdb-eco wdb-gds: wdb-%: $(WDB_STAMPS)/%.done
 
 # =============================================================================
 # Bump sources for sign-off

@@ -1,29 +1,33 @@
 # =============================================================================
-# eco.tcl  Decode partition closing ECO on the routed database
+# eco.tcl  Closing ECO on a routed database (both levels)
 # =============================================================================
-# The last misses of a routed partition are fixed by threshold-voltage swaps
+# The last misses of a routed level are fixed by threshold-voltage swaps
 # alone. A cell of the kit has the same footprint and pins in each of its
 # three flavors (R, L, SL), so a swap moves no cell and touches no wire: the
 # routing, its parasitics and the router's clean result stand, and only the
 # GDS is streamed again.
 #
-# Two earlier rounds that repaired with new and resized cells rerouted too
-# much: at a 10 ps hold margin 1,691 nets lost their wires and global
-# routing stopped on an overflow (wdb_dec_eco_2); with hold repaired only
-# where it missed, 15 nets were rerouted but detailed routing stalled at 93
-# markers on three nets of lane 1 (wdb_dec_eco_3).
+# Two earlier rounds on the partition that repaired with new and resized
+# cells rerouted too much: at a 10 ps hold margin 1,691 nets lost their
+# wires and global routing stopped on an overflow (wdb_dec_eco_2); with hold
+# repaired only where it missed, 15 nets were rerouted but detailed routing
+# stalled at 93 markers on three nets of lane 1 (wdb_dec_eco_3).
 #
-# The stage runs twice, one session a phase (DEC_ECO_PHASE):
-#   clock   the slow corner alone, as the own clock check reads it: the
-#           clock cells that drive the later sink of a pair over the local
-#           skew target get the next faster flavor, round by round;
-#   timing  both corners: cells on setup paths under the margin get the
-#           next faster flavor, and any cell whose swap leaves a hold miss at
-#           the fast corner gets its flavor back.
-# A phase that ends with a miss left stops the stage with an error.
+# The stage runs twice, one session a phase (ECO_PHASE):
+#   clock   the slow corner alone, as the own clock check reads it (the
+#           functional mode, ECO_FUNC_SDC): the clock cells that drive the
+#           later sink of a pair over the local skew target (ECO_SKEW_PS)
+#           get the next faster flavor, round by round;
+#   timing  both corners: cells on setup paths under the margin
+#           (ECO_SETUP_MARGIN_PS) get the next faster flavor; any swapped
+#           cell on a path that misses hold gets its flavor back, and the
+#           data cells of a hold path that still misses get the next slower
+#           flavor where their setup slack allows it.
+# A miss that no swap can fix is reported ("eco.tcl: left") and left to
+# sign-off, which judges the database.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set phase $::env(DEC_ECO_PHASE)
+set phase $::env(ECO_PHASE)
 switch -- $phase {
   clock   { set input 6_0_eco_in;    set output 6_0_eco_clock }
   timing  { set input 6_0_eco_clock; set output 6_1_fill }
@@ -32,10 +36,10 @@ switch -- $phase {
 load_design $input.odb $input.sdc
 set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : {}}]
 foreach corner $corners {
-  read_spef -corner $corner $::env(DEC_ECO_SPEF)
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 if {[llength $corners] == 0} {
-  read_spef $::env(DEC_ECO_SPEF)
+  read_spef $::env(ECO_SPEF)
 }
 set block [ord::get_db_block]
 
@@ -108,16 +112,19 @@ proc eco_clock_driver {pin_name} {
 
 proc eco_clock_phase {} {
   set ::clock_tree_built 1
-  read_sdc constraints/wdb_dec/func.sdc
+  read_sdc $::env(ECO_FUNC_SDC)
   source scripts/clock_tree.tcl
-  set target $::env(DEC_ECO_SKEW_PS)
+  set target $::env(ECO_SKEW_PS)
   for {set round 1} {$round <= 6} {incr round} {
-    set sinks [clock_sinks {wdb_dec}]
+    set sinks [clock_sinks $::env(ECO_SINK_SKIP)]
     set ::clock_pairs_over {}
     set local [clock_local_skew $sinks "" $target]
-    lassign [dict get $local clk] pairs late - early -
-    puts [format "eco.tcl: clock round %d, local skew %.1f ps (later %.1f, earlier %.1f), %d pairs over %.1f" \
-      $round [expr {max($late, -$early)}] $late [expr {-$early}] [llength $::clock_pairs_over] $target]
+    dict for {clock entry} $local {
+      lassign $entry pairs late - early -
+      puts [format "eco.tcl: clock round %d, %s local skew %.1f ps (later %.1f, earlier %.1f)" \
+        $round $clock [expr {max($late, -$early)}] $late [expr {-$early}]]
+    }
+    puts [format "eco.tcl: clock round %d, %d pairs over %.1f ps" $round [llength $::clock_pairs_over] $target]
     if {[llength $::clock_pairs_over] == 0} {
       return
     }
@@ -140,10 +147,11 @@ proc eco_clock_phase {} {
     set swapped [eco_faster $names]
     puts "eco.tcl: clock round $round, $swapped clock cells one flavor faster"
     if {$swapped == 0} {
-      error "eco.tcl: local skew over $target ps and no clock cell left to swap"
+      puts "eco.tcl: left: local skew over $target ps, no clock cell left to swap"
+      return
     }
   }
-  error "eco.tcl: local skew still over $target ps after 6 rounds"
+  puts "eco.tcl: left: local skew over $target ps after 6 rounds"
 }
 
 # -----------------------------------------------------------------------------
@@ -189,15 +197,30 @@ proc eco_setup_phase {margin} {
     set swapped [eco_faster $names eco_data_cell]
     puts "eco.tcl: setup round $round, $swapped cells one flavor faster"
     if {$swapped == 0} {
-      error "eco.tcl: setup under the margin and no cell left to swap"
+      puts "eco.tcl: left: setup under the margin, no cell left to swap"
+      return
     }
   }
-  error "eco.tcl: setup still under the margin after 8 rounds"
+  puts "eco.tcl: left: setup under the margin after 8 rounds"
 }
 
-# A swapped cell on a path that misses hold gets its flavor back
-proc eco_hold_phase {} {
-  for {set round 1} {$round <= 4} {incr round} {
+# Worst setup slack through any output pin of a cell
+proc eco_setup_slack {inst} {
+  set worst 1.0
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A swapped cell on a path that misses hold gets its flavor back; a data
+# cell on a path that still misses, with setup slack to spare (margin), gets
+# the next slower flavor
+proc eco_hold_phase {margin} {
+  for {set round 1} {$round <= 6} {incr round} {
     set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
     set count [llength $ends]
     set names [eco_path_cells $ends]
@@ -213,12 +236,27 @@ proc eco_hold_phase {} {
         incr undone
       }
     }
-    if {$undone == 0} {
-      error "eco.tcl: hold missed on paths without a swapped cell"
+    if {$undone > 0} {
+      puts "eco.tcl: hold round $round, $undone swaps undone"
+      continue
     }
-    puts "eco.tcl: hold round $round, $undone swaps undone"
+    set slowed 0
+    foreach name $names {
+      set inst [get_cells $name]
+      if {![eco_data_cell $inst] || [eco_setup_slack $inst] < $margin} continue
+      set twin [eco_twin [get_property $inst ref_name] -1]
+      if {$twin ne ""} {
+        eco_swap $inst $twin
+        incr slowed
+      }
+    }
+    puts "eco.tcl: hold round $round, $slowed cells one flavor slower"
+    if {$slowed == 0} {
+      puts "eco.tcl: left: hold missed, no cell left to swap"
+      return
+    }
   }
-  error "eco.tcl: hold still missed after 4 rounds"
+  puts "eco.tcl: left: hold missed after 6 rounds"
 }
 
 # -----------------------------------------------------------------------------
@@ -228,10 +266,13 @@ eco_report "before the $phase phase"
 if {$phase eq "clock"} {
   eco_clock_phase
 } else {
-  eco_setup_phase [expr {$::env(DEC_ECO_SETUP_MARGIN_PS) * 1e-12}]
-  eco_hold_phase
+  set margin [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
+  eco_setup_phase $margin
+  # A slower flavor adds a few ps to a cell; it is taken only where the
+  # cell's setup slack exceeds the margin by 20 ps
+  eco_hold_phase [expr {$margin + 20e-12}]
   if {[sta::worst_slack_cmd max] < 0} {
-    error "eco.tcl: setup missed again once hold swaps were undone"
+    puts "eco.tcl: left: setup worst slack [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps after the hold rounds"
   }
 }
 eco_report "after the $phase phase"

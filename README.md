@@ -17,18 +17,16 @@ band, column ports along the south edge.
 
 ## Status
 
-The design is **not signed off**. The partition was rebuilt from synthesis
-on a new machine and signed off twice. Its last run, `wdb_dec_signoff_5`,
-is `SIGNOFF FAIL` with 26 checks passing and one miss: setup at SS is
--0.5 ps at one clock gate enable. Routing (no marker), LVS, DRC, clock
-transition, hold and IR drop (0.65%) pass, after the grid's via stacks were
-taken off the SRAM pin tracks (the rails kept on the straps by M3 jumpers)
-and each clock gate was moved to the flops it drives. Of the own checks,
-local skew misses by 6.4 ps. The top's RTL and flow changes are in, and its
-clock tree was tried on estimated partition views (`wdb_cts_5`), but the top
-has not been routed again, so its figures are still those of
-`wdb_signoff_1`. Each miss is listed in `signoff/pending` with its figure
-and in the run records under `runs/`.
+The design is **not signed off**: the partition is, the top is not. The
+partition's sign-off run `wdb_dec_signoff_7` is `SIGNOFF PASS` (28 checks),
+on the database of its closing ECO (`wdb_dec_eco_4`), which swapped the
+threshold-voltage flavor of 36 cells of the routed `wdb_dec_route_6` and
+changed no wire: setup +39.5 ps at SS, hold +4.1 ps at FF, routing, LVS,
+DRC, clocks and IR drop (0.65%) pass, and every own check passes (local
+skew 43.9 ps). The top's RTL and flow changes are in, but the top has not
+been routed again, so its figures are still those of `wdb_signoff_1`. Each
+miss is listed in `signoff/pending` with its figure and in the run records
+under `runs/`.
 
 The table gives each target against the figure measured, with the run that
 gave it. Sign-off figures are from extracted parasitics. SRAM timing views are
@@ -37,46 +35,46 @@ typical only, so paths through them are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1.0 symbol per lane per cycle | 1.0006 (`bench_lane_symbols_per_cycle`) | `wdb_dec_signoff_1`, `wdb_signoff_1` |
-| `clk`, partition | 1.0 GHz at SS with OCV | setup -0.5 ps at one clock gate enable (miss); hold at FF +4.1 ps | `wdb_dec_signoff_5` |
+| `clk`, partition | 1.0 GHz at SS with OCV | setup +39.5 ps; hold at FF +4.1 ps | `wdb_dec_signoff_7` |
 | `clk`, top | 1.0 GHz at SS with OCV | setup -107.4 ps on 101 ingress input endpoints (miss); -7.7 ps at `in_tready` | `wdb_signoff_1` |
-| Hold at FF | met | partition +4.1 ps; top -21.0 ps at `scan_in[12]` into `u_dec3` (miss) | `wdb_dec_signoff_5`, `wdb_signoff_1` |
-| Slew | 0.32 ns | partition met; top 426 pins over, worst 1.20 ns (miss) | `wdb_dec_signoff_5`, `wdb_signoff_1` |
-| Clock transition | 60 ps at TT | partition met; top 111.8 ps on 3 pins (miss) | `wdb_dec_signoff_5`, `wdb_signoff_1` |
+| Hold at FF | met | partition +4.1 ps; top -21.0 ps at `scan_in[12]` into `u_dec3` (miss) | `wdb_dec_signoff_7`, `wdb_signoff_1` |
+| Slew | 0.32 ns | partition met; top 426 pins over, worst 1.20 ns (miss) | `wdb_dec_signoff_7`, `wdb_signoff_1` |
+| Clock transition | 60 ps at TT | partition met; top 111.8 ps on 3 pins (miss) | `wdb_dec_signoff_7`, `wdb_signoff_1` |
 | Flat timing across the hierarchy | met | func SS setup -163.5 ps (ingress inputs), FF hold -15.9 ps into `u_dec3` | `make flat-timing`, `wdb_signoff_1` |
 | Detailed routing | DRC clean | partition no marker; top 2 M4 markers beside the band SRAMs | `wdb_dec_route_6`, `wdb_route_3` |
-| DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition pass; top LVS and DRC pass | `wdb_dec_signoff_5`, `wdb_signoff_1` |
-| Static IR drop | 3% at 1.25x, shared 1.0% partition, 1.4% top | partition 0.65% (1.43% in `wdb_dec_signoff_4`, with whole stacks removed); top 0.76% VDD, 1.22% VDD_DEC, 0.87% VSS from the bump map | `wdb_dec_signoff_5`, `wdb_signoff_1` |
-| Power | | partition 26.8 mW in the workload | `wdb_dec_signoff_5` |
-| Partition size | 36,000 cells planned, size check at 48,000 | 36,188 synthesized, 39,814 in the final database | `wdb_dec_signoff_5` |
+| DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition pass; top LVS and DRC pass | `wdb_dec_signoff_7`, `wdb_signoff_1` |
+| Static IR drop | 3% at 1.25x, shared 1.0% partition, 1.4% top | partition 0.65% (1.43% in `wdb_dec_signoff_4`, with whole stacks removed); top 0.76% VDD, 1.22% VDD_DEC, 0.87% VSS from the bump map | `wdb_dec_signoff_7`, `wdb_signoff_1` |
+| Power | | partition 26.8 mW in the workload | `wdb_dec_signoff_7` |
+| Partition size | 36,000 cells planned, size check at 48,000 | 36,188 synthesized, 39,814 in the final database | `wdb_dec_signoff_7` |
 | Top size | 30,000 cells planned, size check at 60,000 | 35,026 synthesized with flops in RTL polarity (`wdb_place_8`); 44,031 in the last final database (`wdb_signoff_1`) | as named |
 | Outline | partition at most 19,000 um2, top at most 180,000 um2 | 18,802 um2; 176,078 um2 | `wdb_dec_signoff_2`, `wdb_signoff_1` |
 | Total placed cells | about 175,000 synthesized (first estimate 111,000) | 203,287 (4 x 39,814 in `wdb_dec_route_6` + 44,031 in `wdb_signoff_1`), fill, taps and SRAMs aside | as named |
 | SLVT share | at most 35% per level | 8.1% partition, 14.3% top | own checks on the final databases |
-| Utilization, partition | about 52% | 50.5% | own checks, `wdb_dec_route_6` |
+| Utilization, partition | about 52% | 50.5% | own checks, `wdb_dec_eco_4` |
 | Channels, partition row | at most 12 um, north half | 9.99 um widest; partitions' south edges 0.95 um above the midline | own checks |
-| Clock tree (own limits) | insertion 400/550 ps, skew 100 ps, local skew 50 ps | partition 319.2 / 75.5 / 56.4 ps (local skew miss; 45.7 ps on `wdb_dec_route_5`); top 697.7 (mean 504.1) / 240.8 / 186.3 ps (misses; mean 508.8 ps in the trial `wdb_cts_5`) | own checks, `wdb_dec_route_6`, `wdb_route_3` |
+| Clock tree (own limits) | insertion 400/550 ps, skew 100 ps, local skew 50 ps | partition 307.4 / 63.6 / 43.9 ps after the closing ECO (56.4 ps local skew on `wdb_dec_route_6` before it); top 697.7 (mean 504.1) / 240.8 / 186.3 ps (misses; mean 508.8 ps in the trial `wdb_cts_5`) | own checks, `wdb_dec_eco_4`, `wdb_route_3` |
 | Scan shift | every chain flushed, `pwr_en` high, clamps open | 21 chains of the block pass on the final databases | `make scan-sim-wdb` |
 | Clamp proof, four-state reset and power runs | one clamp per output; nothing unknown past the clamps | pass on the final netlists of both levels | `make clamp-proof xsim-reset xsim-power` |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `wdb_dec_signoff_1`, `wdb_signoff_1` |
 | Coverage | 90% lines and branches | pass at both levels | as above |
 
 Own checks, flat timing and the four-state runs were run with the settings
-that `make signoff` gives them. The partition's own checks are from its
-final database of `wdb_dec_route_6`; flat timing, the scan shift simulation
-and the four-state runs on final netlists are from the previous final
-databases (`wdb_signoff_1`) and were not run again on the new partition.
-Mutants and coverage of the revised RTL pass in CI (29 of 30 mutants).
+that `make signoff` gives them. The partition's own checks are from the
+database of its closing ECO (`wdb_dec_eco_4`); flat timing, the scan shift
+simulation and the four-state runs on final netlists are from the previous
+final databases (`wdb_signoff_1`) and were not run again on the new
+partition. Mutants and coverage of the revised RTL pass in CI (29 of 30
+mutants).
 
-A closing ECO stage for the partition (`make dec-eco`) repairs timing and
-slew on the routed database, but its detailed routing reworked the whole
-partition (11,262 violations after its first pass, `wdb_dec_eco_1`). A
-second trial, rerouting only the 12 nets of the markers of
-`wdb_dec_route_3` on the flow's own guides, stopped twice on pins of
-untouched scan-enable nets that a fresh router session found no access to
-(DRT-1231). On route 6, whose one miss is setup -0.5 ps, the stage's hold
-repair at a 10 ps margin added 138 buffers and 1,691 nets lost their wires,
-and global routing then stopped on an overflow of 2 (`wdb_dec_eco_2`). The
-stage is kept out of the hand-off and sign-off path until it converges.
+The closing ECO (`make dec-eco`, `flow/common/eco.tcl`) swaps cells between
+the kit's threshold-voltage flavors, which share footprint and pins, so no
+cell moves and no wire changes: a clock phase makes the clock cells behind
+the later sink of each pair over 44 ps faster, and a timing phase makes
+cells on setup paths under 5 ps faster and slower ones on hold misses. Its
+result is the partition's sign-off database. Earlier ECO rounds that added
+and resized cells could not reroute the changed nets clean
+(`wdb_dec_eco_1` to `wdb_dec_eco_3`). The top has the same stage
+(`make wdb-eco`).
 
 The partition holds about 36,000 cells where the plan estimated 24,000. The
 four codebook slots (limits and offsets) and the two-beat bit buffer of each
@@ -111,7 +109,7 @@ and Python 3, and ImageMagick for the run pictures (`make layout-pictures`).
 |---|---|
 | `make ci` | The landing checks (this is the test command) |
 | `make dec-synth` ... `dec-cts`, `dec-route`, `dec-final`, `dec-gds`, `dec-abstract` | Partition flow stages; `dec-abstract` writes its abstract and its timing model at each corner |
-| `make dec-eco`, `dec-eco_abstract` | Partition closing ECO on the routed database, then its final views |
+| `make dec-eco`, `wdb-eco` | Closing ECO of each level on its routed database (threshold-voltage swaps); its result is the level's sign-off database |
 | `make wdb-synth` ... `wdb-cts`, `wdb-route`, `wdb-final`, `wdb-gds` | Top flow stages, laid out on the partition's routed views (`WDB_VIEWS=early` for views from its clock-tree database) |
 | `make signoff` | Both levels to GDS, then `signoff run` at each level and every own check; fails if any step fails |
 | `make check-plan` | Placed partition against its floorplan and scan targets |
