@@ -270,6 +270,16 @@ foreach name {u_inslice.ready_q* u_inslice.main_valid* u_inslice.skid_valid* u_i
     lappend cells {*}[fanin_cells $flop 6]
   }
 }
+# The beat flops' outputs: the inverter that restores the stored value's
+# polarity after the scan flop's QN, and the skid mux after it. Left to the
+# placer, they stood in the band by the ingress buffer, so each main beat
+# bit went down to its inverter and back up to its skid flop: 787 nets ran
+# between the strip and the band through the 10 um middle channel, and
+# global routing overflowed there (wdb_cts_5 with delay cells, 11,496
+# overflowed tiles after 15 extra iterations).
+foreach flop [cells_matching {u_inslice.*_beat*}] {
+  lappend cells {*}[forward_cells $flop 2]
+}
 guide north $cells $north_x0 [expr {$::plan(core_y1) - $::plan(strip_h) + [um 1.0]}] \
   $north_x1 $::plan(core_y1)
 

@@ -19,6 +19,78 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set view  $::env(DEC_VIEW)
 
+# The abstract writer gives the partition's own M5 wire on a pin, below the
+# core, as an obstruction, which leaves the top only part of the pin: the
+# top's router found no access point at u_dec0/bs_credit[0], whose wire
+# covered the pin from 0.144 um up (wdb_route_4). Metal that overlaps or
+# touches a pin on M5 below the core is that pin's net (the partition is
+# DRC clean), so such obstructions, and those touching them in turn, become
+# shapes of the pin. Rects reaching into the core, where M5 is obstructed
+# whole, stay obstructions.
+proc abstract_pin_wires {path core_y0} {
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set pins {}
+  set obs {}
+  set pin ""
+  set section ""
+  set layer ""
+  set index 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+      set pin $name
+      set section pin
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> name]} {
+      set layer $name
+    } elseif {$layer eq "M5" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      if {$section eq "pin"} {
+        lappend pins [list $x0 $y0 $x1 $y1 $pin $index]
+      } elseif {$section eq "obs" && $y1 <= $core_y0} {
+        lappend obs [list $x0 $y0 $x1 $y1 $index]
+      }
+    }
+    incr index
+  }
+  # Grow each pin's shapes by the obstructions that touch them
+  set moved [dict create]
+  set added [dict create]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach shape $pins {
+      lassign $shape px0 py0 px1 py1 name at
+      foreach rect $obs {
+        lassign $rect x0 y0 x1 y1 line
+        if {[dict exists $moved $line]} continue
+        if {$x0 < $px1 && $x1 > $px0 && $y0 <= $py1 && $y1 >= $py0} {
+          dict set moved $line 1
+          dict lappend added $at [format "        RECT  %s %s %s %s ;" $x0 $y0 $x1 $y1]
+          lappend pins [list $x0 $y0 $x1 $y1 $name $at]
+          set grown 1
+        }
+      }
+    }
+  }
+  set out {}
+  set index 0
+  foreach line $lines {
+    if {![dict exists $moved $index]} {
+      lappend out $line
+    }
+    if {[dict exists $added $index]} {
+      lappend out {*}[dict get $added $index]
+    }
+    incr index
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  puts "views.tcl: [dict size $moved] M5 obstructions below the core joined to their pins"
+}
+
 if {$view eq "lef"} {
   # The M6 bands are routing obstructions of the partition's own flow. They
   # carry no shape of the partition and stay open in the abstract, so that
@@ -88,6 +160,7 @@ if {$view eq "lef"} {
   }
   puts "views.tcl: [llength $straps] M6 straps, $gaps M6 gaps obstructed outside the bands"
   write_abstract_lef -bloat_factor 1 $folder/wdb_dec.lef
+  abstract_pin_wires $folder/wdb_dec.lef [expr {[$core yMin] / double($dbu)}]
   exit
 }
 
