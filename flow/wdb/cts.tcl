@@ -11,6 +11,17 @@ set ::clock_tree_built 1
 read_sdc $::env(WDB_SDC_FILE)
 partition_clock_attach $::partition_clock_pins clk $::env(WDB_DEC_SLOW_LIB) BUFx12_ASAP7_75t_L
 
+# The gate clones of the tree set-up share their gate's enable net, which
+# then reaches clones all over their flops' area, and no repair had seen it:
+# in wdb_route_4 an AND3x4 drove some twenty u_mcast clones over 269 ps of
+# wire, the gates' setup time read 152 ps at the transition it left, and
+# setup after the tree was -53.8 ps at those enables. Repair of slew,
+# capacitance and long wires runs here, before the delay cells are allowed
+# (on the tree database of wdb_route_4 it took 9 s, repaired 109 nets,
+# touched no clock net and left the clk group at -8.5 ps by estimate).
+estimate_parasitics -placement
+repair_design_helper
+
 # Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
 # platform's *xp* pattern bars. The ingress inputs have a zero minimum delay
 # from the mean clock arrival, and the slice's flops in the north strip,
