@@ -261,8 +261,13 @@ foreach bterm [$block getBTerms] {
     lappend north_pins [[$bterm getBBox] xMin] [[$bterm getBBox] xMax]
   }
 }
-set north_x0 [expr {[tcl::mathfunc::min {*}$north_pins] - [um 2.0]}]
-set north_x1 [expr {[tcl::mathfunc::max {*}$north_pins] + [um 2.0]}]
+# The slice's box reaches 50 um past the pins on each side. Held to the pins'
+# 50 um, its 1,579 cells (flops, inverters, skid muxes, port buffers) filled
+# the 7 um strip there, spilled east, and global routing overflowed on their
+# local nets in the strip (wdb_route_5: 15,789 overflowed tiles after 15
+# extra iterations, 95% at x 150 to 350 um, y 325 to 350 um).
+set north_x0 [expr {[tcl::mathfunc::min {*}$north_pins] - [um 50.0]}]
+set north_x1 [expr {[tcl::mathfunc::max {*}$north_pins] + [um 50.0]}]
 set cells [concat [cells_matching {u_inslice.*}] [port_enable_cells 1 {rst_inslice_n*}] \
   [driving_flops [[$block findBTerm in_tready] getNet] 4 1]]
 foreach name {u_inslice.ready_q* u_inslice.main_valid* u_inslice.skid_valid* u_inslice.u_*_cg*} {
