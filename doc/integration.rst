@@ -956,6 +956,15 @@ its figure, and they are summarized in the next table.
        The pins are equal, as the hand-off check confirms.
      - ``wdb_signoff_1``
 
+Since those views were built, the partition was laid out again and closed:
+its database after the closing ECO (``wdb_dec_eco_4``, threshold-voltage
+swaps on ``wdb_dec_route_6``) passes sign-off (``wdb_dec_signoff_7``,
+``SIGNOFF PASS``), with setup +39.5 ps at SS, hold +4.1 ps at FF, no slew
+miss, clean routing, IR drop 0.65% and its own clock limits met (insertion
+307.4 ps, local skew 43.9 ps). The partition rows of the table above are
+therefore closed for that database; the hand-off has not been rebuilt from
+it, since the top has not been routed on it yet.
+
 The register slice at the ingress pins and the reset synchronizer of each
 port group, which the specification now describes, address the ingress
 setup, the ``in_tready`` setup and port skew, and the reset synchronizer
