@@ -26,6 +26,85 @@ set um [expr {1.0 / $::plan(dbu)}]
 set ::clock_tap [clock_trunk clk BUFx12_ASAP7_75t_L \
   [expr {$::plan(die_w) / 2 * $um}] [expr {$::plan(band_h) / 2 * $um}] 100.0]
 
+# North strip: the ingress slice's gates and control flops and the port's
+# reset synchronizer. Left on the trunk's last net, they got no tree from
+# the builder, repair after the tree cloned the trunk's last buffer to drive
+# them over 175 um of wire and across the 153 um slice, and the gates' slow
+# clock transitions clocked the slice's flops about 200 ps late: hold -113 ps
+# by estimate at FF on the ingress inputs, -87.8 ps after 2,643 hold buffers
+# (wdb_route_6). A chain from the trunk's last net, one buffer every 100 um,
+# takes them to the strip, where the builder gives them a tree of their own.
+set block [ord::get_db_block]
+set tap [$block findNet $::clock_tap]
+set strip_y [expr {$::plan(part_y) + $::plan(part_h)}]
+set strip {}
+set driver NULL
+foreach iterm [$tap getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set driver $iterm
+  } elseif {[[[$iterm getInst] getBBox] yMin] >= $strip_y} {
+    lappend strip $iterm
+  }
+}
+if {[llength $strip] == 0 || $driver eq "NULL"} {
+  error "pre_cts.tcl: no north strip sink or no driver on $::clock_tap"
+}
+set sx 0.0
+foreach iterm $strip {
+  set sx [expr {$sx + [[$iterm getBBox] xMin]}]
+}
+set sx [expr {$sx / [llength $strip]}]
+set end [lindex [lsort -real -index 0 [lmap iterm $strip {
+  list [expr {abs([[$iterm getBBox] xMin] - $sx)}] $iterm}]] 0 1]
+lassign [[$driver getInst] getLocation] dx dy
+set count [expr {max(1, int(ceil((abs([[$end getBBox] xMin] - $dx) + abs([[$end getBBox] yMin] - $dy))
+                                  / (100.0 * $::plan(dbu)))))}]
+clock_chain_build $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] strip $tap $driver $end $count
+set strip_net [$end getNet]
+foreach iterm $strip {
+  if {$iterm ne $end} {
+    $iterm disconnect
+    $iterm connect $strip_net
+  }
+}
+puts "pre_cts.tcl: [llength $strip] north strip sinks on [$strip_net getName], $count buffers from $::clock_tap"
+
+# The band's tree starts behind a chain of delay buffers at the trunk's
+# end. The strip lies about 510 um of wire from the clock port on the west
+# edge, as does the east partition's clock pin, and neither can be clocked at
+# the band's mean without it. On the placement of wdb_route_6 (own measure,
+# estimate, tree only): without the chain the east pin came 100 ps after its
+# target and hold read -373 ps before repair; with 8 buffers the band's mean
+# rose from 413 to 565 ps (19 ps a buffer), the strip came at 439 ps, every
+# partition pin within 20 ps of its target (the east one from the strip's
+# chain) and hold read -85 ps. Four buffers put the band's mean near 490 ps,
+# the strip about 50 ps before it, which the ingress inputs' zero minimum
+# delay from the mean wants, and the east pin's target within its reach.
+set band_delay 4
+set input $tap
+for {set index 0} {$index < $band_delay} {incr index} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "band_delay_buffer_$index"]
+  $inst setLocation $dx [expr {$dy + ($index + 1) * round(0.54 * $::plan(dbu))}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block "band_delay_$index"]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  set input $output
+}
+foreach iterm [$tap getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni {strip_clock_buffer_0 band_delay_buffer_0}} {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+set band_net [$input getName]
+puts "pre_cts.tcl: band tree behind $band_delay delay buffers on $band_net"
+
+# The builder clusters clock gates, which it takes for macros, in fours
+# within a diameter that it sets from the die: 334.8 um here (wdb_route_6),
+# so a leaf wire could cross a third of the band. It is held to 30 um.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -distance_between_buffers 100 \
-  -clk_nets [list $::clock_tap cfg_clk]]
+  -macro_clustering_max_diameter 30 \
+  -clk_nets [list $band_net [$strip_net getName] cfg_clk]]
