@@ -123,7 +123,11 @@ $(WDB_STAMPS)/final.done: $(WDB_STAMPS)/final.hash $(WDB_STAMPS)/route.done
 	touch $@
 
 # Closing ECO on the routed top, as for the partition (threshold-voltage
-# swaps only); its variant is the top's sign-off database (WDB_FINAL)
+# swaps only); its variant is the top's sign-off database (WDB_FINAL). The
+# clock phase is left out here: the top's local skew (201 to 288 ps in the
+# tree trials of wdb_route_6, between the strip and the band) is far beyond
+# what a flavor gives, and its swaps would move hold across the block; the
+# timing phase starts from the routed database.
 WDB_FINAL    := $(WDB_BUILD)/results/asap7/wdb/eco
 WDB_ECO_ARGS := $(call eco_args,wdb,$(WDB_RESULTS))
 WDB_ECO_ORFS  = $(WDB_ORFS) FLOW_VARIANT=eco
@@ -133,8 +137,8 @@ $(WDB_STAMPS)/eco.done: $(WDB_STAMPS)/eco.hash $(WDB_STAMPS)/final.done
 	mkdir -p $(WDB_FINAL)
 	cp $(WDB_RESULTS)/6_final.odb $(WDB_FINAL)/6_0_eco_in.odb
 	cp $(WDB_RESULTS)/6_final.sdc $(WDB_FINAL)/6_0_eco_in.sdc
-	$(WDB_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
-	  ECO_PHASE=clock CORNERS=slow $(WDB_ECO_ARGS)
+	cp $(WDB_FINAL)/6_0_eco_in.odb $(WDB_FINAL)/6_0_eco_clock.odb
+	cp $(WDB_FINAL)/6_0_eco_in.sdc $(WDB_FINAL)/6_0_eco_clock.sdc
 	$(WDB_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
 	  ECO_PHASE=timing $(WDB_ECO_ARGS)
 	$(WDB_ECO_ORFS) do-6_report
