@@ -963,7 +963,12 @@ swaps on ``wdb_dec_route_6``) passes sign-off (``wdb_dec_signoff_7``,
 miss, clean routing, IR drop 0.65% and its own clock limits met (insertion
 307.4 ps, local skew 43.9 ps). The partition rows of the table above are
 therefore closed for that database; the hand-off has not been rebuilt from
-it, since the top has not been routed on it yet.
+it, since the top has not been routed on it yet. Four top layouts on it
+(``wdb_route_4`` to ``wdb_route_7``) fixed the partition pins' access, the
+north strip's crowding (global routing without overflow) and the clock of
+the strip and of the east partition, but the last still misses setup by 604
+ps and hold by 152 ps at global route around the north strip, and no top
+database of the revised design has been routed in detail.
 
 The register slice at the ingress pins and the reset synchronizer of each
 port group, which the specification now describes, address the ingress
