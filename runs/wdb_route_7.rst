@@ -31,15 +31,26 @@ With global-route parasitics, repair found 795 setup endpoints and ended at
 -604.3 ps (729 endpoints) at ``u_ingress/head_data[79]``, the band's
 ingress buffer fed from the strip, and hold ended at -151.7 ps
 (``u_inslice.u_skid_cg.u_icg_clone_369/ENA``, inside the strip; 439
-endpoints, 3 hold buffers taken). Against +17.2 ps and +10.0 ps at the tree
-step, this says the strip's clock arrives far later with routed wires than
-the tree step's estimate had it, most likely on the strip tree's root nets
-that lost their rule and run in the crowded strip; the paths were not read
-out, since the run was stopped in its incremental global routing after
-repair (about 25 minutes in) to land the session's work. Detailed routing
+endpoints, 3 hold buffers taken), against +17.2 ps and +10.0 ps at the
+tree step. The run was stopped in its incremental global routing after
+repair (about 25 minutes in) to land the session's work; detailed routing
 was not reached.
 
-Open for the next run: read the strip's clock arrival with global-route
-parasitics, give the strip tree's root nets room (or build the strip's tree
-as a few taps fed from the middle channel, not from one point in the
-crowded strip), and judge it at global route before detailed routing.
+Global routing was then run again on the tree database alone (no repair
+after it) and read with its parasitics:
+
+* the strip's clock comes earlier than the tree step's estimate had it, not
+  later: 558.7 ps against 701.0 ps at ``u_inslice.main_beat[79]``, and
+  657.1 against 757.4 ps at ``u_ingress/head_data[79]`` in the band;
+* worst setup -302.1 ps (-15.7 ps with placement parasitics), from the
+  slice's ``skid_valid`` in the strip to the band's ingress buffer
+  (``u_ingress/_6507_``): two wire buffers on the way take 321.1 and
+  353.9 ps, the long wires between the strip and the band, whose routed
+  layers and detours the placement estimate does not see;
+* worst hold -16.4 ps.
+
+So the setup miss at global route sits on the long wires from the strip to
+the band, not on the clock. Open for the next run: repair the strip-to-band wires against global-route
+parasitics with margin (or give them upper layers), register the slice's
+control where it fans out to the band, and judge the result at global route
+before detailed routing.

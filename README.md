@@ -30,7 +30,8 @@ placement in the north strip (global routing now has no overflow), repair of
 the clock gate enables after the tree (setup +17.2 ps after the tree), and
 the north strip's clock (every partition clock pin now within 16 ps of its
 target). With global-route parasitics the last run still misses setup by
-604 ps from the strip to the band and hold by 152 ps inside the strip, so
+604 ps on the long wires from the strip to the band and hold by 152 ps
+inside the strip, so
 the top has not reached detailed routing, and its sign-off figures are still
 those of `wdb_signoff_1`. Each miss is listed in `signoff/pending` with its
 figure and in the run records under `runs/`.
