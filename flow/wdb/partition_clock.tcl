@@ -97,26 +97,33 @@ proc clock_timing_update {} {
   sta::worst_slack_cmd max
 }
 
-# Buffers evenly spaced on the way from a tap's driver to a pin
-proc clock_chain_build {block master name tap driver pin count} {
-  lassign [[$driver getInst] getLocation] x0 y0
-  set box [$pin getBBox]
-  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+# A chain of count clock buffers evenly spaced from (x0, y0) towards
+# (x1, y1), the first fed by net tap; buffers and nets are named
+# prefix_buffer_N and prefix_N. Returns the buffers and the last net.
+proc clock_chain {block master prefix tap x0 y0 x1 y1 count} {
   set chain {}
   set input $tap
   for {set index 0} {$index < $count} {incr index} {
     set fraction [expr {double($index) / $count}]
-    set inst [odb::dbInst_create $block $master "${name}_clock_buffer_$index"]
+    set inst [odb::dbInst_create $block $master "${prefix}_buffer_$index"]
     $inst setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block "${name}_clock_$index"]
+    set output [odb::dbNet_create $block "${prefix}_$index"]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     lappend chain $inst
     set input $output
   }
+  return [list $chain $input]
+}
+
+# Buffers evenly spaced on the way from a tap's driver to a pin
+proc clock_chain_build {block master name tap driver pin count} {
+  lassign [[$driver getInst] getLocation] x0 y0
+  set box [$pin getBBox]
+  lassign [clock_chain $block $master ${name}_clock $tap $x0 $y0 \
+             [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $count] chain input
   $pin connect $input
   return $chain
 }

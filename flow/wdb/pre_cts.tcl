@@ -81,17 +81,9 @@ puts "pre_cts.tcl: [llength $strip] north strip sinks on [$strip_net getName], $
 # the strip about 50 ps before it, which the ingress inputs' zero minimum
 # delay from the mean wants, and the east pin's target within its reach.
 set band_delay 4
-set input $tap
-for {set index 0} {$index < $band_delay} {incr index} {
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "band_delay_buffer_$index"]
-  $inst setLocation $dx [expr {$dy + ($index + 1) * round(0.54 * $::plan(dbu))}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block "band_delay_$index"]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  set input $output
-}
+set step [expr {round(0.54 * $::plan(dbu))}]
+lassign [clock_chain $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] band_delay $tap \
+           $dx [expr {$dy + $step}] $dx [expr {$dy + ($band_delay + 1) * $step}] $band_delay] - input
 foreach iterm [$tap getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni {strip_clock_buffer_0 band_delay_buffer_0}} {
     $iterm disconnect
