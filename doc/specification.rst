@@ -152,22 +152,28 @@ lanes are in the run records.
 ------------------------
 
 The ingress port is registered in the north strip, beside its pins, by the
-register slice ``wdb_inslice``. Its main register takes ``in_tdata`` and
-``in_tlast`` at every edge at which ``in_tready`` is high, so no logic stands
-between a data pin and its flop, and a skid register keeps a beat that the
-ingress buffer could not take. ``in_tready`` is a flop output, gated only by
-the port's reset gate of section 5. The slice holds two beats and passes one
-beat per cycle while the buffer takes one per cycle. The wire from the slice
-south over the partitions to the buffer in the band has a cycle of its own,
-and so does the buffer's ready on its way back, which is why the buffer keeps
-its own input skid register. The buffer's ready is a flop set from the next
-state of its input and skid registers, low from the edge at which a beat
-fills the last free one of them. The slice uses that flop's output at the end
-of its wire without registering it again, so a beat it sends at an edge with
-ready high always finds a free register. In the top's first sign-off run the port was
-registered in the band, and 101 ``in_tdata`` bits missed setup at SS by up to
-107 ps, since the 450 ps input delay left too little of the cycle for 180 um
-of wire and the skid mux. The slice adds one cycle to the ingress latency. A
+register slice ``wdb_inslice``. Its output register drives the wire south
+straight from its flops, and loads at every edge at which it is free: from
+the skid register if that holds a beat, else from ``in_tdata`` and
+``in_tlast``, so one two-input mux stands between a data pin and its flop. A
+beat that arrives while the output register cannot leave goes to the skid
+register, and ``in_tready`` falls at the same edge. ``in_tready`` is a flop
+output, gated only by the port's reset gate of section 5. The slice holds two
+beats and passes one beat per cycle while the buffer takes one per cycle. The
+wire from the slice south over the partitions to the buffer in the band has a
+cycle of its own, and so does the buffer's ready on its way back, which is why
+the buffer keeps its own input skid register. The buffer's ready is a flop set
+from the next state of its input and skid registers, low from the edge at
+which a beat fills the last free one of them. The slice uses that flop's
+output at the end of its wire without registering it again, so a beat it
+sends at an edge with ready high always finds a free register. In the top's
+first sign-off run the port was registered in the band, and 101 ``in_tdata``
+bits missed setup at SS by up to 107 ps, since the 450 ps input delay left
+too little of the cycle for 180 um of wire and the skid mux. A first slice
+drove the wire through its skid mux, whose select fanned out to all 257 bits:
+with global-route parasitics, that path from the skid flag through the mux
+and the wire to the band missed setup by 302 ps (``wdb_route_7``), which is
+why the slice now ends in a register. The slice adds one cycle to the ingress latency. A
 beat accepted at edge ``n`` enters the buffer at edge ``n+1`` and, while the
 buffer is empty, is offered to the splitter from edge ``n+2``.
 

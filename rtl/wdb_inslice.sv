@@ -23,40 +23,37 @@ module wdb_inslice
   // ===========================================================================
   // Handshake
   // ===========================================================================
-  // The main register takes the port whenever ready_q is high, so no mux
-  // stands between a port and its flop. A beat that cannot leave moves to the
-  // skid, which then holds the older beat and drives the output.
+  // The output register drives the wire south to the ingress buffer straight
+  // from its flops, so that wire has the whole cycle. It loads whenever it is
+  // free: from the skid register if that holds a beat, else from the port.
+  // A beat that arrives while the output register cannot leave goes to the
+  // skid register, and in_tready falls at the same edge, so the skid never
+  // holds a beat while the port is offered another.
   logic ready_q;
-  logic main_valid;
+  logic out_valid;
   logic skid_valid;
 
   logic accept;
-  logic pop;
-  logic main_leaves;
-  logic move;
-  logic main_valid_next;
+  logic out_free;
+  logic out_valid_next;
   logic skid_valid_next;
 
   // Port gate: own synchronizer and the slice's reset leaf
   assign in_tready = ready_q & port_en & rst_n;
   assign accept    = in_tvalid & in_tready;
 
-  assign slice_valid = main_valid | skid_valid;
-  assign pop         = slice_valid & slice_ready;
-  assign main_leaves = pop & !skid_valid;
-  assign move        = ready_q & main_valid & !main_leaves;
-
-  assign main_valid_next = ready_q ? accept : main_valid;
-  assign skid_valid_next = move || (skid_valid && !pop);
+  assign out_free        = !out_valid || slice_ready;
+  assign out_valid_next  = out_free ? (skid_valid || accept) : 1'b1;
+  assign skid_valid_next = out_free ? 1'b0 : (skid_valid || accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q    <= 1'b1;
-      main_valid <= 1'b0;
+      out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      ready_q    <= !(main_valid_next && skid_valid_next);
-      main_valid <= main_valid_next;
+      ready_q    <= !skid_valid_next;
+      out_valid  <= out_valid_next;
       skid_valid <= skid_valid_next;
     end
   end
@@ -64,38 +61,39 @@ module wdb_inslice
   // ===========================================================================
   // Beat registers
   // ===========================================================================
-  logic                 main_clk;
+  // Both gates leave in_tvalid off their enables: the output register loads
+  // whenever it is free and the skid register whenever it is empty.
+  logic                 out_clk;
   logic                 skid_clk;
-  logic [BEAT_BITS:0]   main_beat;
+  logic [BEAT_BITS:0]   out_beat;
   logic [BEAT_BITS:0]   skid_beat;
 
-  // The main gate follows ready_q alone, to keep in_tvalid off its enable
-  wdb_cg u_main_cg (
+  wdb_cg u_out_cg (
     .clk       (clk),
-    .enable    (ready_q),
+    .enable    (out_free),
     .scan_en   (scan_en),
-    .gated_clk (main_clk)
+    .gated_clk (out_clk)
   );
 
   wdb_cg u_skid_cg (
     .clk       (clk),
-    .enable    (move),
+    .enable    (!skid_valid),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
-  always_ff @(posedge main_clk) begin
-    main_beat <= {in_tlast, in_tdata};
+  always_ff @(posedge out_clk) begin
+    out_beat <= skid_valid ? skid_beat : {in_tlast, in_tdata};
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_beat <= main_beat;
+    skid_beat <= {in_tlast, in_tdata};
   end
 
   // ===========================================================================
   // Output to the ingress buffer
   // ===========================================================================
-  // The wire south to the band takes the rest of the cycle
-  assign {slice_last, slice_data} = skid_valid ? skid_beat : main_beat;
+  assign slice_valid = out_valid;
+  assign {slice_last, slice_data} = out_beat;
 
 endmodule

@@ -17,5 +17,9 @@ set_input_delay {*}$clk_ref -min 0     [get_ports {scan_en test_mode}]
 # less the port's 4 ns output budget can never be met. The path exists only
 # through the bypass mux's test_mode input: in the functional modes sign-off
 # holds test_mode low by case analysis, which disables it, and in shift mode
-# the register port is timed on the shift constraints.
+# the register port is timed on the shift constraints. The same holds for
+# test_mode itself, whose clk-based delay above would otherwise be timed
+# across to reg_ack's cfg_clk budget (-72.9 ps in the flow of wdb_route_7,
+# a path that sign-off's modes do not have).
 set_false_path -from [get_ports cfg_rst_n] -to [get_ports reg_ack]
+set_false_path -from [get_ports test_mode] -to [get_ports reg_ack]

@@ -270,13 +270,14 @@ set north_x0 [expr {[tcl::mathfunc::min {*}$north_pins] - [um 50.0]}]
 set north_x1 [expr {[tcl::mathfunc::max {*}$north_pins] + [um 50.0]}]
 set cells [concat [cells_matching {u_inslice.*}] [port_enable_cells 1 {rst_inslice_n*}] \
   [driving_flops [[$block findBTerm in_tready] getNet] 4 1]]
-foreach name {u_inslice.ready_q* u_inslice.main_valid* u_inslice.skid_valid* u_inslice.u_*_cg*} {
+foreach name {u_inslice.ready_q* u_inslice.out_valid* u_inslice.skid_valid* u_inslice.u_*_cg*} {
   foreach flop [cells_matching $name] {
     lappend cells {*}[fanin_cells $flop 6]
   }
 }
 # The beat flops' outputs: the inverter that restores the stored value's
-# polarity after the scan flop's QN, and the skid mux after it. Left to the
+# polarity after the scan flop's QN, and after the skid register's, the mux
+# in front of the output register. Left to the
 # placer, they stood in the band by the ingress buffer, so each main beat
 # bit went down to its inverter and back up to its skid flop: 787 nets ran
 # between the strip and the band through the 10 um middle channel, and
