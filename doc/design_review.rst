@@ -453,3 +453,65 @@ The areas in the next table were worked through without finding a fault.
        (51.5%), outline 18,802 um2, M6 bands a third of the core height, die
        176,078 um2, bumps 31, 32 and 70 from the stated origin, and
        4 * 36,000 + 30,000 = 174,000 cells for the block.
+
+Slice output register review
+============================
+
+The change that ends the ingress register slice in its output register was
+reviewed by one reviewer who had no part in it and was given only the
+requirements, the specification's ingress and reset sections and the
+interface document. The reviewer worked cases by hand and in a cycle model of
+the slice written from the text, including every buffer ready pattern of 12
+cycles with the source always valid and randomly valid. No RTL or testbench
+was read, and no fault was found in order, loss, throughput, ``in_tlast``,
+latency or the reset entry and release cases. The findings are in the next
+table.
+
+.. list-table:: Findings on the slice output register
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The text did not say how the output register keeps its beat while the
+       buffer's ready is low. Held through a mux, the ready would cross
+       180 um and then select on all 257 bits, the same parts as the path
+       that missed setup by 302 ps, and a late select sends a beat with some
+       bits old and some new.
+     - medium
+     - Done: the specification states that both beat registers hold through
+       clock gates, so the ready drives only the output register's gate
+       enable, the skid flag and the ``in_tready`` flop (as in the RTL).
+     - Setup at SS in the top's sign-off; the top's flow through global
+       route with the ready path from ``u_ingress`` into the slice
+   * - S2
+     - The bypass rule said "while the FIFO is empty". With one beat written
+       and its read issued, the count is zero while the read is in flight,
+       and a newer beat taking the bypass would overtake it.
+     - medium
+     - Done in the text: a beat bypasses only while the FIFO holds no beat
+       and no read is in flight, and beats leave in order. The RTL's bypass
+       condition already requires no read in flight.
+     - The column scoreboard checks word order in every testbench run;
+       ``starve`` and ``workload`` stall the columns under back-to-back
+       beats. No coverage point shows that the single-cycle stall of this
+       case was hit.
+   * - S3
+     - "A beat that arrives" while the output register cannot leave read as
+       if a beat held by the source during a stall replaced the skid's beat,
+       and the rise of ``in_tready`` was not given.
+     - low
+     - Done: "accepted", and ``in_tready`` rises at the edge at which the
+       skid's beat moves to the output register.
+     - ``starve`` (at least 5,000 stalled cycles and 200 stalls right after
+       an accepted beat, words checked at the columns)
+   * - S4
+     - The interface said that ``in_tready`` never depends on ``in_tvalid``,
+       yet it falls one edge after a beat is accepted during a stall.
+     - low
+     - Done: "does not depend on ``in_tvalid`` in the same cycle".
+     - The testbench's check that ``in_tready`` moves only at clk edges

@@ -192,9 +192,9 @@ and beats are taken in order. ``in_tlast`` marks the last beat of a load and is
 only counted (``LOAD_COUNT``).
 
 The port is registered beside its pins. ``in_tready`` comes from a register,
-never depends on ``in_tvalid`` and changes only at a rising clk edge, apart
-from its fall when ``rst_n`` asserts (section 7). The block can take a beat at
-every edge. A beat accepted at edge ``n`` enters the ingress buffer at edge
+does not depend on ``in_tvalid`` in the same cycle, and changes only at a
+rising clk edge, apart from its fall when ``rst_n`` asserts (section 7). The
+block can take a beat at every edge. A beat accepted at edge ``n`` enters the ingress buffer at edge
 ``n+1`` and, while the buffer is empty, reaches the splitter from edge
 ``n+2``.
 

@@ -156,13 +156,18 @@ register slice ``wdb_inslice``. Its output register drives the wire south
 straight from its flops, and loads at every edge at which it is free: from
 the skid register if that holds a beat, else from ``in_tdata`` and
 ``in_tlast``, so one two-input mux stands between a data pin and its flop. A
-beat that arrives while the output register cannot leave goes to the skid
-register, and ``in_tready`` falls at the same edge. ``in_tready`` is a flop
-output, gated only by the port's reset gate of section 5. The slice holds two
-beats and passes one beat per cycle while the buffer takes one per cycle. The
-wire from the slice south over the partitions to the buffer in the band has a
-cycle of its own, and so does the buffer's ready on its way back, which is why
-the buffer keeps its own input skid register. The buffer's ready is a flop set
+beat accepted (``in_tvalid`` and the gated ``in_tready`` both high) while the
+output register cannot leave goes to the skid register, and ``in_tready``
+falls at the same edge. It rises again at the edge at which the skid
+register's beat moves to the output register. ``in_tready`` is a flop output,
+gated only by the port's reset gate of section 5. The slice holds two beats
+and passes one beat per cycle while the buffer takes one per cycle. The output
+and skid registers hold their beats through clock gates, so the buffer's
+ready, at the end of its wire, drives only the output register's gate enable,
+the skid flag and the ``in_tready`` flop, and no data mux. The wire from the
+slice south over the partitions to the buffer in the band has a cycle of its
+own, and the buffer's ready has a cycle for its wire north and that small
+fan-out, which is why the buffer keeps its own input skid register. The buffer's ready is a flop set
 from the next state of its input and skid registers, low from the edge at
 which a beat fills the last free one of them. The slice uses that flop's
 output at the end of its wire without registering it again, so a beat it
@@ -179,8 +184,9 @@ buffer is empty, is offered to the splitter from edge ``n+2``.
 
 The ingress buffer stores each beat across both 256x128 SRAMs at one address,
 so a cycle is either a write or a read and data that passes through the SRAMs
-moves at 128 bits per cycle at most. While the FIFO is empty an incoming beat
-bypasses the SRAMs, and reads have priority over writes. The buffer therefore
+moves at 128 bits per cycle at most. While the FIFO holds no beat and no read
+is in flight, an incoming beat bypasses the SRAMs, and reads have priority
+over writes, so beats leave the buffer in the order they entered. The buffer therefore
 stays near empty while the lanes keep up, and the ingress then passes one beat
 per cycle.
 
