@@ -270,7 +270,7 @@ set north_x0 [expr {[tcl::mathfunc::min {*}$north_pins] - [um 50.0]}]
 set north_x1 [expr {[tcl::mathfunc::max {*}$north_pins] + [um 50.0]}]
 set cells [concat [cells_matching {u_inslice.*}] [port_enable_cells 1 {rst_inslice_n*}] \
   [driving_flops [[$block findBTerm in_tready] getNet] 4 1]]
-foreach name {u_inslice.ready_q* u_inslice.out_valid* u_inslice.skid_valid* u_inslice.u_*_cg*} {
+foreach name {u_inslice.ready_q* u_inslice.slice_valid* u_inslice.skid_valid* u_inslice.u_*_cg*} {
   foreach flop [cells_matching $name] {
     lappend cells {*}[fanin_cells $flop 6]
   }

@@ -73,7 +73,15 @@ WDB_IN_place     := $(WDB_STAMPS)/floorplan.hash flow/wdb/place.tcl flow/wdb/sca
                     flow/wdb/detail_place.tcl flow/wdb/supplies.tcl
 WDB_IN_cts       := $(WDB_STAMPS)/place.hash flow/common/clock.tcl flow/wdb/pre_cts.tcl \
                     flow/wdb/partition_clock.tcl flow/wdb/cts.tcl
-WDB_IN_route     := $(WDB_STAMPS)/cts.hash
+# Global routing with resistance-aware layer assignment for the timing-critical
+# tenth of the nets. With the stock layer assignment the strip-to-band wires
+# ran 210 um on M3 through the middle channel, and setup read -302.1 ps at
+# global route; on the same tree database the resistance-aware route read
+# -13.3 ps, elsewhere, with no overflow (trials on the tree database of
+# wdb_route_7, recorded in wdb_route_8).
+WDB_ROUTE_ARGS := ENABLE_RESISTANCE_AWARE=1 \
+                  GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10'
+WDB_IN_route     := $(WDB_STAMPS)/cts.hash --text "$(WDB_ROUTE_ARGS)"
 WDB_IN_final      = $(WDB_STAMPS)/route.hash flow/wdb/final.tcl flow/common/supply_patches.tcl $(WDB_DEC_GDS)
 WDB_IN_eco        = $(WDB_STAMPS)/final.hash flow/common/eco.tcl scripts/clock_tree.tcl constraints/wdb \
                     --text "$(WDB_ECO_ARGS)"
@@ -115,7 +123,7 @@ $(WDB_STAMPS)/cts.done: $(WDB_STAMPS)/cts.hash $(WDB_STAMPS)/place.done
 	touch $@
 
 $(WDB_STAMPS)/route.done: $(WDB_STAMPS)/route.hash $(WDB_STAMPS)/cts.done
-	$(WDB_ORFS) do-route
+	$(WDB_ORFS) do-route $(WDB_ROUTE_ARGS)
 	touch $@
 
 $(WDB_STAMPS)/final.done: $(WDB_STAMPS)/final.hash $(WDB_STAMPS)/route.done
