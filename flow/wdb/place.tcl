@@ -286,6 +286,18 @@ foreach name {u_inslice.ready_q* u_inslice.slice_valid* u_inslice.skid_valid* u_
 foreach flop [cells_matching {u_inslice.*_beat*}] {
   lappend cells {*}[forward_cells $flop 2]
 }
+
+# The ingress input buffers. Each feeds the skid flop and the output mux, and
+# left where global placement put them, 257 of them stood about 180 um south
+# by the band, so each in_tdata path ran down and back up (wdb_route_8 first
+# placement: -3.6 ps at placement for in_tdata[12], whose buffer stood at
+# y 150 um).
+foreach bterm [$block getBTerms] {
+  if {![string match in_t* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend cells [$iterm getInst]
+  }
+}
 guide north $cells $north_x0 [expr {$::plan(core_y1) - $::plan(strip_h) + [um 1.0]}] \
   $north_x1 $::plan(core_y1)
 
