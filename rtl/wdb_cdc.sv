@@ -83,9 +83,16 @@ module wdb_cdc (
   end
 
   // Held data is sampled only while the synchronized request is high, and
-  // the cfg side keeps it stable until the acknowledge returns
+  // the cfg side keeps it stable until the acknowledge returns. It is reset
+  // although no decode reads it without rb_valid: synthesis may factor the
+  // write decode so that, in four-state netlist simulation, an unknown held
+  // word reaches the power sequencer's state while rb_valid is low.
   always_ff @(posedge clk) begin
-    if (req_sync && !ack && !rb_valid) begin
+    if (!rst_n) begin
+      rb_we    <= 1'b0;
+      rb_addr  <= '0;
+      rb_wdata <= '0;
+    end else if (req_sync && !ack && !rb_valid) begin
       rb_we    <= x_we;
       rb_addr  <= x_addr;
       rb_wdata <= x_wdata;

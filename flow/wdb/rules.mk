@@ -73,14 +73,14 @@ WDB_IN_place     := $(WDB_STAMPS)/floorplan.hash flow/wdb/place.tcl flow/wdb/sca
                     flow/wdb/detail_place.tcl flow/wdb/supplies.tcl
 WDB_IN_cts       := $(WDB_STAMPS)/place.hash flow/common/clock.tcl flow/wdb/pre_cts.tcl \
                     flow/wdb/partition_clock.tcl flow/wdb/cts.tcl
-# Global routing with resistance-aware layer assignment for the timing-critical
-# tenth of the nets. With the stock layer assignment the strip-to-band wires
-# ran 210 um on M3 through the middle channel, and setup read -302.1 ps at
-# global route; on the same tree database the resistance-aware route read
-# -13.3 ps, elsewhere, with no overflow (trials on the tree database of
-# wdb_route_7, recorded in wdb_route_8).
-WDB_ROUTE_ARGS := ENABLE_RESISTANCE_AWARE=1 \
-                  GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10'
+# Global routing keeps the stock layer assignment. Resistance-aware routing of
+# the critical tenth of the nets took the tree database of wdb_route_7 from
+# -302.1 to -13.3 ps at global route with no overflow, but in wdb_route_8 the
+# repair after it stopped in its incremental reroute (GRT-0183, heap
+# underflow in 3D maze routing on a net that repair had just buffered). The
+# slice's output register now starts the strip-to-band wires at flops, which
+# removes the path that needed it.
+WDB_ROUTE_ARGS :=
 WDB_IN_route     := $(WDB_STAMPS)/cts.hash --text "$(WDB_ROUTE_ARGS)"
 WDB_IN_final      = $(WDB_STAMPS)/route.hash flow/wdb/final.tcl flow/common/supply_patches.tcl $(WDB_DEC_GDS)
 WDB_IN_eco        = $(WDB_STAMPS)/final.hash flow/common/eco.tcl scripts/clock_tree.tcl constraints/wdb \

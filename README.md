@@ -103,6 +103,7 @@ after the freeze:
 | Ingress register slice (`wdb_inslice`) in the north strip, registered `in_tready`, one more cycle of ingress latency | `wdb_signoff_1`: 101 `in_tdata` inputs miss setup by up to 107.4 ps with the first register in the band |
 | One reset synchronizer chain and one reset leaf for each handshake port group, each port gated by both | `wdb_signoff_1`: the clk synchronizer's first stage fed six second stages, which the reset scheme forbids; `in_tready` -7.7 ps and port register skew 194 ps from the shared copy |
 | The register slice ends in its output register: the port's beat goes through one two-input mux (skid or port) into it, and the wire south starts at its flops | `wdb_route_7`: with global-route parasitics the slice's skid flag, fanned out to 257 skid-mux selects and then over 180 um of wire to the band, missed setup by 302.1 ps |
+| The clk-side held register request (`rb_we`, `rb_addr`, `rb_wdata`) of the register crossing is reset | Four-state reset run on the top netlist of the slice change: synthesis factored the power control write decode so that the never-loaded `rb_wdata[0]` made `pwr_en` unknown from the cycle the sequencer reached ON (cycle 205), with `rb_valid` low; with the reset, the reset and power runs and the clamp proof pass on that netlist |
 | Top flops keep the RTL polarity (flow setting, no RTL change) | `wdb_signoff_1`: the comparison with the RTL failed on 6,952 register next states stored inverted |
 
 ## Tools
