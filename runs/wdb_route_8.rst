@@ -40,3 +40,103 @@ M3, 59 um on M4 and 29 um on M6 for a 174 um span, which the placement
 estimate reads as 174 um of average wire. The wire delay of that net alone
 was 321 ps. After the resistance-aware route the slice's paths no longer
 show among the worst.
+
+Placement
+=========
+
+``make wdb-place`` from synthesis on the slice change (``a583573``). The first
+placement guided the slice's flops, inverters and muxes into the north strip
+but not the ingress input buffers, and 257 of the 258 stood by the band
+after global placement, 180 um south of their pins (in_tdata[12] at
+y 150 um): the path from the pin ran down to its buffer and back up, through
+wires of 127 and 160 ps, and read -3.6 ps at placement. The buffers now join
+the slice's guide (1,574 cells, box 174.7 to 328.2 um by 345.5 to 352.6 um).
+The second placement inserted 7,158 buffers in repair (3,009 slew
+violations) and ended with setup met at the placement estimate.
+
+Clock tree
+==========
+
+.. list-table:: Partition clock pins against the target of 400.6 ps (tree estimate)
+   :header-rows: 1
+
+   * - Pin
+     - Arrival (ps)
+     - Off target (ps)
+   * - ``u_dec0``
+     - 401.9
+     - +1.3
+   * - ``u_dec1``
+     - 386.3
+     - -14.3
+   * - ``u_dec2``
+     - 391.6
+     - -9.0
+   * - ``u_dec3``
+     - 401.7
+     - +1.1
+
+The strip has 122 sinks on its own chain and tree, and the band's tree runs
+behind four delay buffers. Repair after the tree: 322 buffers in 265 nets for
+slew, setup +12.8 ps (under the 20 ps margin at ``col_valid[0]``), and hold
++10.0 ps with 447 hold buffers (1,625 in ``wdb_route_7``, whose slice drove
+the wire through its skid mux). ``u_dec1`` stays 14.3 ps early against the
+own window of 10 ps.
+
+Global route
+============
+
+A first route with resistance-aware layer assignment had no overflow
+(1,101,249 um, 8 min 17 s), but the repair after it stopped in its
+incremental reroute::
+
+    [ERROR GRT-0183] Net net10552: heap underflow during 3D maze routing.
+
+``net10552`` is a net that repair had just buffered; the router's known
+fault in 3D maze routing is said to hit resistance-aware routing hardest.
+The run went on with the stock layer assignment, whose route of the tree
+database alone read, before repair:
+
+* no overflow, 1,125,788 um, 2 min 17 s;
+* ``u_inslice.out_beat[195]`` +128.1 ps from the skid flag (the slice's
+  select path now ends at its own output register);
+* worst setup -178.9 ps at ``col_valid[15]``, the reset bound from
+  ``rst_n`` (2 ns less the 550 ps output budget) across the south edge.
+
+Repair with global-route parasitics inserted 1,005 buffers in 667 nets for
+slew and ended setup at -47.8 ps on 4 endpoints (``col_valid[0]``, TNS
+-138.3 ps), against -604.3 ps in ``wdb_route_7``. Hold repair started from
+-79.1 ps at the scan input of ``u_mcast/col_word[0][436]``.
+Hold repair with global-route parasitics inserted 264 hold buffers (hold
++10.0 ps); after it and the incremental reroute, the stage's closing report
+read setup -234.6 ps, which is what detailed routing started from.
+
+The stage took 45 min 47 s, 29 min of it in the timing repair.
+
+Detailed route
+==============
+
+Detailed routing on 12 threads converged in seven passes, 37 min 10 s
+(peak 28.0 GB), with no marker left: the gap of six M4 tracks between the
+stacked band SRAMs removed the two markers that ``wdb_route_3`` kept after
+55 passes (2 h 55 min).
+
+.. list-table:: Markers after each pass
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Markers
+     - 20,355
+     - 2,941
+     - 2,013
+     - 78
+     - 1
+     - 1
+     - 0
