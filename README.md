@@ -23,18 +23,20 @@ on the database of its closing ECO (`wdb_dec_eco_4`), which swapped the
 threshold-voltage flavor of 36 cells of the routed `wdb_dec_route_6` and
 changed no wire: setup +39.5 ps at SS, hold +4.1 ps at FF, routing, LVS,
 DRC, clocks and IR drop (0.65%) pass, and every own check passes (local
-skew 43.9 ps). The top was laid out four times on the partition's ECO
-views (`wdb_route_4` to `wdb_route_7`), each run fixing a cause found in the
-one before: the partition abstract's pin access, the ingress slice's
-placement in the north strip (global routing now has no overflow), repair of
-the clock gate enables after the tree (setup +17.2 ps after the tree), and
-the north strip's clock (every partition clock pin now within 16 ps of its
-target). With global-route parasitics the last run still misses setup by
-604 ps on the long wires from the strip to the band and hold by 152 ps
-inside the strip, so
-the top has not reached detailed routing, and its sign-off figures are still
-those of `wdb_signoff_1`. Each miss is listed in `signoff/pending` with its
-figure and in the run records under `runs/`.
+skew 43.9 ps). The top was laid out five times on the partition's ECO views
+(`wdb_route_4` to `wdb_route_8`), each run fixing a cause found in the one
+before: the partition abstract's pin access, the ingress slice's placement in
+the north strip, repair of the clock gate enables after the tree, the north
+strip's clock (every partition clock pin within 15 ps of its target), and
+the slice's output register with its input buffers in the strip. The last
+run, `wdb_route_8`, is the first since `wdb_route_3` to be routed in detail,
+with no marker after seven passes (37 min); global-route repair ended at
+setup -47.8 ps on the reset bound to `col_valid` and hold +10.0 ps. It was
+laid out on the RTL before the register crossing's held request got its
+reset (a four-state reset run failure), so the top has to be laid out again
+from synthesis, and its sign-off figures below are still those of
+`wdb_signoff_1` unless a later run is named. Each miss is listed in
+`signoff/pending` with its figure and in the run records under `runs/`.
 
 The table gives each target against the figure measured, with the run that
 gave it. Sign-off figures are from extracted parasitics. SRAM timing views are
@@ -49,7 +51,7 @@ typical only, so paths through them are estimates.
 | Slew | 0.32 ns | partition met; top 426 pins over, worst 1.20 ns (miss) | `wdb_dec_signoff_7`, `wdb_signoff_1` |
 | Clock transition | 60 ps at TT | partition met; top 111.8 ps on 3 pins (miss) | `wdb_dec_signoff_7`, `wdb_signoff_1` |
 | Flat timing across the hierarchy | met | func SS setup -163.5 ps (ingress inputs), FF hold -15.9 ps into `u_dec3` | `make flat-timing`, `wdb_signoff_1` |
-| Detailed routing | DRC clean | partition no marker; top 2 M4 markers beside the band SRAMs (global routing of the revised top has no overflow, `wdb_route_7`) | `wdb_dec_route_6`, `wdb_route_3` |
+| Detailed routing | DRC clean | partition no marker; top no marker (2 M4 markers beside the band SRAMs in `wdb_route_3`) | `wdb_dec_route_6`, `wdb_route_8` |
 | DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition pass; top LVS and DRC pass | `wdb_dec_signoff_7`, `wdb_signoff_1` |
 | Static IR drop | 3% at 1.25x, shared 1.0% partition, 1.4% top | partition 0.65% (1.43% in `wdb_dec_signoff_4`, with whole stacks removed); top 0.76% VDD, 1.22% VDD_DEC, 0.87% VSS from the bump map | `wdb_dec_signoff_7`, `wdb_signoff_1` |
 | Power | | partition 26.8 mW in the workload | `wdb_dec_signoff_7` |
