@@ -140,3 +140,55 @@ stacked band SRAMs removed the two markers that ``wdb_route_3`` kept after
      - 1
      - 1
      - 0
+
+Final report and closing ECO
+============================
+
+The final report (``make`` stage ``do-finish`` run by hand on the routed
+database, since the head RTL had by then changed the synthesis stamp) and
+the closing ECO read:
+
+.. list-table:: Timing of the routed top with extracted parasitics
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS (ps)
+     - Setup endpoints
+     - Hold at FF (ps)
+     - Hold endpoints
+   * - final
+     - -507.3
+     - 108
+     - -50.9
+     - 525
+   * - after the ECO (threshold swaps)
+     - -351.7
+     - 80
+     - not met
+     - 468
+
+Two causes are read from the paths and the layout picture
+(``runs/wdb_route_8_worst_path.png``):
+
+* **Setup**: the worst path runs from the slice's skid flag to
+  ``u_inslice.out_beat[36]``, down the channel west of ``u_dec1``, across the
+  band and back up the middle channel. Synthesis's buffers on the skid
+  flag's select net (``_2584_``, ``_3052_``) were not in the slice's guide,
+  which held only the control flops' fan-in, so they stood by the band
+  (y 151 um), and repair buffered the net where they stood: one net of
+  88 fF took 505 ps and slewed at 1.52 ns. The guide now takes the fan-in
+  of every slice flop and clock gate (scan pins aside).
+* **Hold**: 525 endpoints, the slice's input registers among them, worst
+  -50.9 ps from ``in_tdata[178]`` to ``u_inslice.skid_beat[178]`` at FF.
+  The strip's chain has one stretch from ``strip_clock_buffer_1`` to a
+  repair buffer of 82 ps of wire (248 ps slew at FF), so the strip's
+  registers are clocked later than the mean the input budget counts from,
+  by more than the tree step's estimate; the repair at global route saw
+  +10.0 ps. The chain needs its buffers spaced along that stretch.
+
+The ECO's swaps took setup from -507.3 to -351.7 ps and could not repair
+hold (six rounds, 468 endpoints left); a threshold swap cannot mend either
+cause. The run stops here, without a sign-off run: its RTL is one change
+older than the head, and both causes need a new placement.
+
+Layout: ``runs/wdb_route_8.png`` (routing), ``runs/wdb_route_8_worst_path.png``.

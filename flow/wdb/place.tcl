@@ -241,7 +241,7 @@ proc fanin_cells {inst depth} {
   set found {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[[$iterm getMTerm] getName] in {CLK}} continue
+    if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
     foreach driver [[$iterm getNet] getITerms] {
       if {![$driver isOutputSignal]} continue
       set cell [$driver getInst]
@@ -270,10 +270,13 @@ set north_x0 [expr {[tcl::mathfunc::min {*}$north_pins] - [um 50.0]}]
 set north_x1 [expr {[tcl::mathfunc::max {*}$north_pins] + [um 50.0]}]
 set cells [concat [cells_matching {u_inslice.*}] [port_enable_cells 1 {rst_inslice_n*}] \
   [driving_flops [[$block findBTerm in_tready] getNet] 4 1]]
-foreach name {u_inslice.ready_q* u_inslice.slice_valid* u_inslice.skid_valid* u_inslice.u_*_cg*} {
-  foreach flop [cells_matching $name] {
-    lappend cells {*}[fanin_cells $flop 6]
-  }
+# The fan-in of every slice flop and clock gate, the beat flops' included:
+# with only the control flops' fan-in, synthesis's buffers on the skid flag's
+# select net stood by the band, and its path ran down a partition channel
+# and back up the middle one (wdb_route_8: -507.3 ps at the final report,
+# 505 ps on one wire of 88 fF).
+foreach flop [cells_matching {u_inslice.*}] {
+  lappend cells {*}[fanin_cells $flop 6]
 }
 # The beat flops' outputs: the inverter that restores the stored value's
 # polarity after the scan flop's QN, and after the skid register's, the mux
