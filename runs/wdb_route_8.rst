@@ -192,3 +192,22 @@ cause. The run stops here, without a sign-off run: its RTL is one change
 older than the head, and both causes need a new placement.
 
 Layout: ``runs/wdb_route_8.png`` (routing), ``runs/wdb_route_8_worst_path.png``.
+
+Next placement and tree (wdb_route_9, started)
+==============================================
+
+On the head RTL (register crossing reset) with both guide fixes, the slice's
+guide holds 1,628 cells (1,574 before), and placement ended at -14.4 ps at
+``col_valid[0]`` by the placement estimate. The strip's clock chain now
+turns at the foot of the middle channel and climbs it with a buffer every
+50 um (5 buffers from the trunk's end, 3 before). Tree step, by estimate:
+
+* partition clock pins against 406.3 ps: ``u_dec0`` 402.0, ``u_dec1`` 390.9,
+  ``u_dec2`` 406.2, ``u_dec3`` 401.8 ps;
+* setup after the tree's repair -20.2 ps at ``col_valid[0]`` (5 endpoints,
+  the reset bound);
+* hold +10.0 ps with 1,690 hold buffers (447 in ``wdb_route_8``), not yet
+  read by endpoint.
+
+Global and detailed routing of this tree were started at the end of the
+session; their results are not in this record.

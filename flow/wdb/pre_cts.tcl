@@ -56,10 +56,24 @@ foreach iterm $strip {
 set sx [expr {$sx / [llength $strip]}]
 set end [lindex [lsort -real -index 0 [lmap iterm $strip {
   list [expr {abs([[$iterm getBBox] xMin] - $sx)}] $iterm}]] 0 1]
+# The chain turns at the foot of the middle channel and climbs it with a
+# buffer every 50 um. Spaced every 100 um on the straight line, its second
+# buffer stood at the channel's foot and drove 176 um of wire up to the strip
+# (82 ps and 248 ps of slew at FF), which clocked the strip later than the
+# mean the input budget counts from: 525 hold misses at FF after routing,
+# -50.9 ps into the slice's input registers (wdb_route_8).
+set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 lassign [[$driver getInst] getLocation] dx dy
-set count [expr {max(1, int(ceil((abs([[$end getBBox] xMin] - $dx) + abs([[$end getBBox] yMin] - $dy))
-                                  / (100.0 * $::plan(dbu)))))}]
-clock_chain_build $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] strip $tap $driver $end $count
+set foot_y $::plan(part_y)
+set end_x [expr {([[$end getBBox] xMin] + [[$end getBBox] xMax]) / 2}]
+set end_y [expr {([[$end getBBox] yMin] + [[$end getBBox] yMax]) / 2}]
+set count [expr {max(1, int(ceil((abs($::plan(mid_x) - $dx) + abs($foot_y - $dy)) / (100.0 * $::plan(dbu)))))}]
+lassign [clock_chain $block $chain_master strip_clock $tap $dx $dy $::plan(mid_x) $foot_y $count] chain riser
+set rise [expr {max(1, int(ceil((abs($end_y - $foot_y) + abs($end_x - $::plan(mid_x))) / (50.0 * $::plan(dbu)))))}]
+lassign [clock_chain $block $chain_master strip_riser_clock $riser \
+  $::plan(mid_x) $foot_y $end_x $end_y $rise] chain input
+$end connect $input
+set count [expr {$count + $rise}]
 set strip_net [$end getNet]
 foreach iterm $strip {
   if {$iterm ne $end} {
