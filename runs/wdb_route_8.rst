@@ -209,5 +209,12 @@ turns at the foot of the middle channel and climbs it with a buffer every
 * hold +10.0 ps with 1,690 hold buffers (447 in ``wdb_route_8``), not yet
   read by endpoint.
 
-Global and detailed routing of this tree were started at the end of the
-session; their results are not in this record.
+Of the hold buffers after the tree, most stand in the band before SRAM
+inputs (ingress 255, codebook store 247, multicast 230, splitter 88), and
+150 in the strip before the slice's registers.
+
+Global route, stock layer assignment: no overflow, 1,111,685 um. Repair with
+its parasitics: 976 buffers for slew; setup -42.4 ps at a multicast clock
+gate clone's enable, with 151 endpoints missing (TNS -2.58 ns, against 4
+endpoints and -0.14 ns in ``wdb_route_8``); hold +10.0 ps with 177 hold
+buffers. Detailed routing was started; its result is not in this record.
