@@ -217,4 +217,7 @@ Global route, stock layer assignment: no overflow, 1,111,685 um. Repair with
 its parasitics: 976 buffers for slew; setup -42.4 ps at a multicast clock
 gate clone's enable, with 151 endpoints missing (TNS -2.58 ns, against 4
 endpoints and -0.14 ns in ``wdb_route_8``); hold +10.0 ps with 177 hold
-buffers. Detailed routing was started; its result is not in this record.
+buffers. The stage took 30 min 18 s and closed at setup -43.1 ps and hold
++10.0 ps after its incremental reroute (-234.6 ps and +9.3 ps in
+``wdb_route_8``). Detailed routing was started; its result is not in this
+record.
