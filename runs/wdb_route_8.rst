@@ -219,5 +219,6 @@ gate clone's enable, with 151 endpoints missing (TNS -2.58 ns, against 4
 endpoints and -0.14 ns in ``wdb_route_8``); hold +10.0 ps with 177 hold
 buffers. The stage took 30 min 18 s and closed at setup -43.1 ps and hold
 +10.0 ps after its incremental reroute (-234.6 ps and +9.3 ps in
-``wdb_route_8``). Detailed routing was started; its result is not in this
-record.
+``wdb_route_8``). Detailed routing on 12 threads ended with no marker after
+seven passes (19,652, 2,911, 1,978, 85, 23, 23, 0). Its final report and
+closing ECO were not run in this session.
