@@ -544,6 +544,16 @@ partitions when M7 was the top layer. Global routing therefore runs with M8
 as its top layer at zero capacity, and the routing layers return to M2 to M7
 before detailed routing.
 
+The flow repairs slew and capacitance on global-route parasitics and then
+routes the repaired nets again, which can lengthen nets that the repair had
+passed. A second repair with the same margins (25% slew, 20% capacitance)
+therefore runs on the parasitics of the final global route, and the nets it
+changes are routed again. On the global-route database of ``wdb_route_12``
+it found 39 pins over the slew limit by estimate, on synthesis buffers that
+drive ten loads along the south edge with twice the wire of their placement
+estimate, repaired 33 nets with 47 buffers and left none, with the worst
+setup slack unchanged (-33.8 ps).
+
 7.3 Power grid and bumps
 ------------------------
 
@@ -682,6 +692,19 @@ clock gate more than 60 um from its leaf buffer gets a buffer of its own
 beside it. Small buffers beside a partition's clock pin bring an early chain
 to within 3 ps of its target, each the one of five sizes and threshold
 voltages that lands nearest.
+
+The registers on the top's port paths of clk are spread over the whole die,
+and sign-off holds their clock arrivals within 5% of the period (50 ps) of
+their mean at every corner. The top's closing ECO brings them within 40 ps
+of their mean on the routed database, one corner and mode a session
+(functional mode at SS, TT and FF, mode off at SS): the clock cell that
+drives a late port register, or the nearest one up to three levels above it
+that has a faster twin, takes the next faster threshold-voltage flavor, and
+one behind an early register the next slower, round by round. A flavor
+shares footprint and pins, so no wire changes. On the routed database of
+``wdb_route_12`` this took the port register skew from 56.1 to 39.6 ps at SS
+(sign-off had read 54.3 ps) with 15 clock buffers, and read 38.5 ps at TT
+after them, with setup slack unchanged.
 
 9 Test
 ======

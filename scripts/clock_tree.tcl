@@ -27,6 +27,11 @@ proc clock_arrival {vertex edge side} {
   if {$path eq "NULL" || $path eq ""} {
     return {}
   }
+  # A clock pin that case analysis cuts from every clock (a clamped gate in
+  # mode off) has an unclocked path: no arrival
+  if {[string match "* unclocked *" [$path tag]]} {
+    return {}
+  }
   if {![regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock (prop|ideal)\)} [$path tag] -> clock kind]} {
     error "clock_tree: cannot read the clock of the path tag '[$path tag]'"
   }

@@ -13,11 +13,17 @@
 # repaired only where it missed, 15 nets were rerouted but detailed routing
 # stalled at 93 markers on three nets of lane 1 (wdb_dec_eco_3).
 #
-# The stage runs twice, one session a phase (ECO_PHASE):
+# The stage runs in sessions, one a phase (ECO_PHASE):
 #   clock   the slow corner alone, as the own clock check reads it (the
 #           functional mode, ECO_FUNC_SDC): the clock cells that drive the
 #           later sink of a pair over the local skew target (ECO_SKEW_PS)
 #           get the next faster flavor, round by round;
+#   port    one corner a session (ECO_PORT_CLOCK, functional mode): the port
+#           registers, those on a path from or to a data port of the clock,
+#           are brought within ECO_PORT_SKEW_PS of their mean arrival; the
+#           clock cell that drives a late one gets the next faster flavor
+#           and one that drives an early one the next slower, round by
+#           round (the top, whose port registers are spread over the die);
 #   timing  both corners: cells on setup paths under the margin
 #           (ECO_SETUP_MARGIN_PS) get the next faster flavor; any swapped
 #           cell on a path that misses hold gets its flavor back, and the
@@ -30,6 +36,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set phase $::env(ECO_PHASE)
 switch -- $phase {
   clock   { set input 6_0_eco_in;    set output 6_0_eco_clock }
+  port    { set input $::env(ECO_INPUT); set output $::env(ECO_OUTPUT) }
   timing  { set input 6_0_eco_clock; set output 6_1_fill }
   default { error "eco.tcl: unknown phase $phase" }
 }
@@ -155,6 +162,142 @@ proc eco_clock_phase {} {
 }
 
 # -----------------------------------------------------------------------------
+# Phase port: port register skew
+# -----------------------------------------------------------------------------
+# Sign-off holds the registers on port paths of a clock within 5% of the
+# period of their mean arrival at every corner. wdb_signoff_3 read 54.3 ps at
+# SS (28 of 1,595 over, late band registers at the south edge) and 50.5 ps
+# at TT. Arrivals are the clock check's measure (scripts/clock_tree.tcl).
+proc eco_port_registers {} {
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_property $port direction] eq "input"} {
+      lappend ports $port
+    }
+  }
+  # One path to each end from the inputs, and up to 50 to each output
+  # with distinct starts; the mode's case analysis applies. The ends of a
+  # query are read before the next one (a path end read after another
+  # query crashed the session).
+  set cells [dict create]
+  foreach query [list \
+      [list -from $ports -endpoint_path_count 1] \
+      [list -to [all_outputs] -endpoint_path_count 50 -unique_paths_to_endpoint]] {
+    foreach end [find_timing_paths {*}$query -path_delay max -group_path_count 100000 \
+                   -slack_max 1e30] {
+      # A port at either end has no instance
+      foreach side {endpoint startpoint} {
+        set pin [get_property $end $side]
+        if {[catch {get_full_name [$pin instance]} name] == 0 && $name ne ""} {
+          dict set cells $name 1
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# The clock cell one level up from a clock cell (its input's driver), or ""
+proc eco_clock_parent {inst} {
+  foreach name {A CLK} {
+    set pin [get_pins -quiet [get_full_name $inst]/$name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver ne ""} {
+      return [get_cells -of_objects $driver]
+    }
+  }
+  return ""
+}
+
+# The nearest cell at or above a register's clock driver, at most three
+# levels up, that has a twin step flavors away; "" where there is none
+proc eco_clock_swappable {pin step} {
+  set inst [eco_clock_driver $pin]
+  for {set level 0} {$level < 3 && $inst ne ""} {incr level} {
+    if {[eco_twin [get_property $inst ref_name] $step] ne ""} {
+      return $inst
+    }
+    set inst [eco_clock_parent $inst]
+  }
+  return ""
+}
+
+proc eco_port_phase {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_FUNC_SDC)
+  source scripts/clock_tree.tcl
+  set clock  $::env(ECO_PORT_CLOCK)
+  set target $::env(ECO_PORT_SKEW_PS)
+  set registers [eco_port_registers]
+  for {set round 1} {$round <= 6} {incr round} {
+    set sinks [clock_sinks $::env(ECO_SINK_SKIP)]
+    set arrivals [dict create]
+    dict for {pin entry} $sinks {
+      lassign $entry sink_clock latency inst
+      if {$sink_clock eq $clock && [dict exists $registers $inst]} {
+        dict set arrivals $pin $latency
+      }
+    }
+    if {[dict size $arrivals] == 0} {
+      error "eco.tcl: no port register of clock $clock"
+    }
+    set sum 0.0
+    dict for {pin latency} $arrivals {
+      set sum [expr {$sum + $latency}]
+    }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    set late {}
+    set early {}
+    set worst 0.0
+    dict for {pin latency} $arrivals {
+      set offset [expr {$latency - $mean}]
+      set worst [expr {max($worst, abs($offset))}]
+      if {$offset > $target} {
+        lappend late $pin
+      } elseif {$offset < -$target} {
+        lappend early $pin
+      }
+    }
+    puts [format "eco.tcl: port round %d, %d port registers of %s, mean %.1f ps, worst %.1f ps, %d late and %d early over %.1f ps"       $round [dict size $arrivals] $clock $mean $worst [llength $late] [llength $early] $target]
+    if {[llength $late] + [llength $early] == 0} {
+      return
+    }
+    # A clock cell is swapped in one direction only: a driver that has
+    # both a late and an early register is left alone
+    set faster [dict create]
+    set slower [dict create]
+    foreach pin $late {
+      set inst [eco_clock_swappable $pin 1]
+      if {$inst ne ""} { dict set faster [get_full_name $inst] 1 }
+    }
+    foreach pin $early {
+      set inst [eco_clock_swappable $pin -1]
+      if {$inst ne ""} { dict set slower [get_full_name $inst] 1 }
+    }
+    set swapped 0
+    foreach name [dict keys $faster] {
+      if {[dict exists $slower $name]} continue
+      incr swapped [eco_faster [list $name]]
+    }
+    foreach name [dict keys $slower] {
+      if {[dict exists $faster $name]} continue
+      set inst [get_cells $name]
+      eco_swap $inst [eco_twin [get_property $inst ref_name] -1]
+      incr swapped
+    }
+    puts "eco.tcl: port round $round, $swapped clock cells in another flavor"
+    if {$swapped == 0} {
+      puts "eco.tcl: left: port register skew over $target ps, no clock cell left to swap"
+      return
+    }
+  }
+  puts "eco.tcl: left: port register skew over $target ps after 6 rounds"
+}
+
+# -----------------------------------------------------------------------------
 # Phase timing: setup, then hold
 # -----------------------------------------------------------------------------
 # Clock gates and tree buffers are left alone here: their flavor sets the
@@ -265,6 +408,8 @@ proc eco_hold_phase {margin} {
 eco_report "before the $phase phase"
 if {$phase eq "clock"} {
   eco_clock_phase
+} elseif {$phase eq "port"} {
+  eco_port_phase
 } else {
   set margin [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
   eco_setup_phase $margin
@@ -288,7 +433,7 @@ dict for {name master} $::eco_swaps {
 puts "eco.tcl: $phase phase, $changed cells in another flavor"
 
 orfs_write_db $::env(RESULTS_DIR)/$output.odb
-if {$phase eq "clock"} {
+if {$phase in {clock port}} {
   # The functional mode was read for the skew measure; the flow's
   # constraints go on unchanged
   file copy -force $::env(RESULTS_DIR)/$input.sdc $::env(RESULTS_DIR)/$output.sdc

@@ -133,21 +133,36 @@ $(WDB_STAMPS)/final.done: $(WDB_STAMPS)/final.hash $(WDB_STAMPS)/route.done
 
 # Closing ECO on the routed top, as for the partition (threshold-voltage
 # swaps only); its variant is the top's sign-off database (WDB_FINAL). The
-# clock phase is left out here: the top's local skew (201 to 288 ps in the
-# tree trials of wdb_route_6, between the strip and the band) is far beyond
-# what a flavor gives, and its swaps would move hold across the block; the
-# timing phase starts from the routed database.
+# partition's local-skew phase is left out here: the top's local skew (201
+# to 288 ps in the tree trials of wdb_route_6, between the strip and the
+# band) is far beyond what a flavor gives, and its swaps would move hold
+# across the block. The port phase brings the port registers of clk within
+# WDB_PORT_SKEW_PS of their mean, one corner a session, in the functional
+# mode at SS, TT and FF and in mode off at SS, as sign-off measures it:
+# wdb_signoff_3 read 54.3 ps at SS (52.8 in mode off) and 50.5 at TT
+# against 50. The timing phase then starts from that database.
 WDB_FINAL    := $(WDB_BUILD)/results/asap7/wdb/eco
-WDB_ECO_ARGS := $(call eco_args,wdb,$(WDB_RESULTS))
+WDB_PORT_SKEW_PS := 40
+WDB_ECO_ARGS := $(call eco_args,wdb,$(WDB_RESULTS)) ECO_PORT_CLOCK=clk \
+                ECO_PORT_SKEW_PS=$(WDB_PORT_SKEW_PS)
 WDB_ECO_ORFS  = $(WDB_ORFS) FLOW_VARIANT=eco
+WDB_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TC_NLDM_DFF_LIB_FILE) $$(ADDITIONAL_LIBS) \
+                   $(wildcard $(DEC_VIEW_DIR)/wdb_dec_typical.lib)'
+WDB_PORT_SESSIONS := func:slow func:typical func:fast off:slow
 
 $(WDB_STAMPS)/eco.done: $(WDB_STAMPS)/eco.hash $(WDB_STAMPS)/final.done
 	rm -rf $(WDB_FINAL)
 	mkdir -p $(WDB_FINAL)
-	cp $(WDB_RESULTS)/6_final.odb $(WDB_FINAL)/6_0_eco_in.odb
-	cp $(WDB_RESULTS)/6_final.sdc $(WDB_FINAL)/6_0_eco_in.sdc
-	cp $(WDB_FINAL)/6_0_eco_in.odb $(WDB_FINAL)/6_0_eco_clock.odb
-	cp $(WDB_FINAL)/6_0_eco_in.sdc $(WDB_FINAL)/6_0_eco_clock.sdc
+	cp $(WDB_RESULTS)/6_final.odb $(WDB_FINAL)/6_0_eco_port.odb
+	cp $(WDB_RESULTS)/6_final.sdc $(WDB_FINAL)/6_0_eco_port.sdc
+	for session in $(WDB_PORT_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  $(WDB_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_port_$${mode}_$$corner \
+	    ECO_PHASE=port ECO_INPUT=6_0_eco_port ECO_OUTPUT=6_0_eco_port CORNERS=$$corner \
+	    $(WDB_TYPICAL_LIBS) $(WDB_ECO_ARGS) ECO_FUNC_SDC=constraints/wdb/$$mode.sdc || exit 1; \
+	done
+	cp $(WDB_FINAL)/6_0_eco_port.odb $(WDB_FINAL)/6_0_eco_clock.odb
+	cp $(WDB_FINAL)/6_0_eco_port.sdc $(WDB_FINAL)/6_0_eco_clock.sdc
 	$(WDB_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
 	  ECO_PHASE=timing $(WDB_ECO_ARGS)
 	$(WDB_ECO_ORFS) do-6_report
