@@ -24,7 +24,11 @@
 #           clock cell that drives a late one gets the next faster flavor
 #           and one that drives an early one the next slower, round by
 #           round (the top, whose port registers are spread over the die);
-#   timing  both corners: cells on setup paths under the margin
+#   route   the nets that the route stage's marker report (ECO_MARKERS)
+#           names lose their wires and are routed again on their guides
+#           (the top, last, on the timing phase's database);
+#   timing  both corners: the drivers of pins over their slew limit (where
+#           ECO_SLEW is 1), then cells on setup paths under the margin
 #           (ECO_SETUP_MARGIN_PS) get the next faster flavor; any swapped
 #           cell on a path that misses hold gets its flavor back, and the
 #           data cells of a hold path that still misses get the next slower
@@ -37,6 +41,7 @@ set phase $::env(ECO_PHASE)
 switch -- $phase {
   clock   { set input 6_0_eco_in;    set output 6_0_eco_clock }
   port    { set input $::env(ECO_INPUT); set output $::env(ECO_OUTPUT) }
+  route   { set input 6_1_fill;      set output 6_1_fill }
   timing  { set input 6_0_eco_clock; set output 6_1_fill }
   default { error "eco.tcl: unknown phase $phase" }
 }
@@ -298,6 +303,75 @@ proc eco_port_phase {} {
 }
 
 # -----------------------------------------------------------------------------
+# Phase route: nets with markers routed again
+# -----------------------------------------------------------------------------
+# Detailed routing of wdb_route_13 ended with 2 M6 shorts, each the end of a
+# strip-to-band wire in a channel against a partition's M6 obstruction at
+# the partition's edge. Each signal net that the marker report names loses
+# its wires and is routed again on its guides. A repair of a routed
+# database stops on a pin of an untouched net that pin access finds no
+# point for (DRT-1231): that net loses its wires too, and routing starts
+# again, up to 12 times.
+proc eco_marker_nets {block report} {
+  set names {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $channel
+  return $names
+}
+
+proc eco_unroute {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+proc eco_route_phase {} {
+  set block [ord::get_db_block]
+  set names [eco_marker_nets $block $::env(ECO_MARKERS)]
+  puts "eco.tcl: route, [llength $names] nets with markers: $names"
+  if {[llength $names] == 0} {
+    return
+  }
+  foreach name $names {
+    eco_unroute [$block findNet $name]
+  }
+  set args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  set log $::env(LOG_DIR)/6_0_eco_route_drt.log
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
+      break
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin] || $attempt >= 12} {
+      error "eco.tcl: route: $message"
+    }
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL"} {
+      error "eco.tcl: route: no pin $pin"
+    }
+    set net [$iterm getNet]
+    eco_unroute $net
+    puts "eco.tcl: route, [$net getName] routed again for $pin (DRT-1231)"
+  }
+  set left [llength [eco_marker_nets $block $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt]]
+  if {$left > 0} {
+    puts "eco.tcl: left: $left nets with markers after routing again"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Phase timing: setup, then hold
 # -----------------------------------------------------------------------------
 # Clock gates and tree buffers are left alone here: their flavor sets the
@@ -345,6 +419,56 @@ proc eco_setup_phase {margin} {
     }
   }
   puts "eco.tcl: left: setup under the margin after 8 rounds"
+}
+
+# Slew: the driver of each pin over its slew limit, by the report of the
+# loaded corners, gets the next faster flavor, round by round (at most
+# three). wdb_route_13 kept three pins over 0.32 ns at SS after routing (the
+# worst 0.354 ns at a strip-to-band repeater's input); a faster flavor of a
+# BUFx2 took its loads from about 0.38 to 0.35 ns in a trial on the routed
+# database of wdb_route_12.
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc eco_slew_phase {} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins [eco_slew_pins]
+    puts "eco.tcl: slew round $round, [llength $pins] pins over their limit: $pins"
+    if {[llength $pins] == 0} {
+      return
+    }
+    set drivers [dict create]
+    foreach name $pins {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      }
+      if {$driver ne ""} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set swapped [eco_faster [dict keys $drivers] eco_data_cell]
+    puts "eco.tcl: slew round $round, $swapped drivers one flavor faster"
+    if {$swapped == 0} {
+      puts "eco.tcl: left: slew over the limit, no driver left to swap"
+      return
+    }
+  }
+  if {[llength [eco_slew_pins]] > 0} {
+    puts "eco.tcl: left: slew over the limit after 3 rounds"
+  }
 }
 
 # Worst setup slack through any output pin of a cell
@@ -410,12 +534,20 @@ if {$phase eq "clock"} {
   eco_clock_phase
 } elseif {$phase eq "port"} {
   eco_port_phase
+} elseif {$phase eq "route"} {
+  eco_route_phase
 } else {
   set margin [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
+  if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW)} {
+    eco_slew_phase
+  }
   eco_setup_phase $margin
   # A slower flavor adds a few ps to a cell; it is taken only where the
   # cell's setup slack exceeds the margin by 20 ps
   eco_hold_phase [expr {$margin + 20e-12}]
+  if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW) && [llength [eco_slew_pins]] > 0} {
+    puts "eco.tcl: left: slew over the limit after the hold rounds: [eco_slew_pins]"
+  }
   if {[sta::worst_slack_cmd max] < 0} {
     puts "eco.tcl: left: setup worst slack [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps after the hold rounds"
   }

@@ -140,11 +140,15 @@ $(WDB_STAMPS)/final.done: $(WDB_STAMPS)/final.hash $(WDB_STAMPS)/route.done
 # WDB_PORT_SKEW_PS of their mean, one corner a session, in the functional
 # mode at SS, TT and FF and in mode off at SS, as sign-off measures it:
 # wdb_signoff_3 read 54.3 ps at SS (52.8 in mode off) and 50.5 at TT
-# against 50. The timing phase then starts from that database.
+# against 50. The timing phase then starts from that database, and makes the
+# drivers of pins over their slew limit faster first (ECO_SLEW). Last, the
+# route phase routes again the nets that the route stage's marker report
+# names (2 M6 shorts at partition edges in wdb_route_13).
 WDB_FINAL    := $(WDB_BUILD)/results/asap7/wdb/eco
 WDB_PORT_SKEW_PS := 40
 WDB_ECO_ARGS := $(call eco_args,wdb,$(WDB_RESULTS)) ECO_PORT_CLOCK=clk \
-                ECO_PORT_SKEW_PS=$(WDB_PORT_SKEW_PS)
+                ECO_PORT_SKEW_PS=$(WDB_PORT_SKEW_PS) ECO_SLEW=1 \
+                ECO_MARKERS=$(WDB_REPORTS)/5_route_drc.rpt
 WDB_ECO_ORFS  = $(WDB_ORFS) FLOW_VARIANT=eco
 WDB_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TC_NLDM_DFF_LIB_FILE) $$(ADDITIONAL_LIBS) \
                    $(wildcard $(DEC_VIEW_DIR)/wdb_dec_typical.lib)'
@@ -165,6 +169,8 @@ $(WDB_STAMPS)/eco.done: $(WDB_STAMPS)/eco.hash $(WDB_STAMPS)/final.done
 	cp $(WDB_FINAL)/6_0_eco_port.sdc $(WDB_FINAL)/6_0_eco_clock.sdc
 	$(WDB_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
 	  ECO_PHASE=timing $(WDB_ECO_ARGS)
+	$(WDB_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	  ECO_PHASE=route CORNERS=slow $(WDB_ECO_ARGS)
 	$(WDB_ECO_ORFS) do-6_report
 	touch $@
 
