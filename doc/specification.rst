@@ -552,7 +552,15 @@ changes are routed again. On the global-route database of ``wdb_route_12``
 it found 39 pins over the slew limit by estimate, on synthesis buffers that
 drive ten loads along the south edge with twice the wire of their placement
 estimate, repaired 33 nets with 47 buffers and left none, with the worst
-setup slack unchanged (-33.8 ps).
+setup slack unchanged (-33.8 ps). In ``wdb_route_13`` it took 42 misses to
+5, all on one such net, which detailed routing then brought under the
+limit.
+
+Detailed routing left one M6 short in ``wdb_route_13``: a strip-to-band
+wire that uses M6 in the middle channel, where M2 to M5 are closed, ends
+against the partition's M6 obstruction at the partition's edge. The
+closing ECO's route phase routes the nets of the marker report again; it
+cleared one of two such shorts there, and the other stays open.
 
 7.3 Power grid and bumps
 ------------------------
@@ -704,7 +712,14 @@ one behind an early register the next slower, round by round. A flavor
 shares footprint and pins, so no wire changes. On the routed database of
 ``wdb_route_12`` this took the port register skew from 56.1 to 39.6 ps at SS
 (sign-off had read 54.3 ps) with 15 clock buffers, and read 38.5 ps at TT
-after them, with setup slack unchanged.
+after them, with setup slack unchanged. On ``wdb_route_13`` it took 51.8 to
+35.2 ps at SS with 15 clock buffers, and sign-off read 41.9 ps at SS, 43.2
+at TT and 44.7 at FF (``wdb_signoff_4``).
+
+Before its setup step, the top's ECO makes the driver of each pin over its
+slew limit one flavor faster, round by round. The closing ECO does not
+resize or add cells, so a miss that the fastest flavor does not cure stays
+for the next layout.
 
 9 Test
 ======

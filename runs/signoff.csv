@@ -1,19 +1,19 @@
 name,figure,value
 wdb,bench_cycles,8875
 wdb,bench_lane_symbols_per_cycle,1.0006
-wdb,cell_area_um2,8141.59
+wdb,cell_area_um2,8157.98
 wdb,core_area_um2,175504
 wdb,die_area_um2,176078
 wdb,excepted_endpoints,536
 wdb,exceptions,19
-wdb,hold_slack_ns,0.005021
+wdb,hold_slack_ns,0.004979
 wdb,max_delays_ns,3
 wdb,period_ns,1
-wdb,power_mw,135.2
-wdb,setup_slack_ns,0.014482
+wdb,power_mw,135.255
+wdb,setup_slack_ns,0.024126
 wdb,synth_cells,35079
-wdb,timed_endpoints,59873
-wdb,wire_length_um,1.01746e+06
+wdb,timed_endpoints,61192
+wdb,wire_length_um,1.01436e+06
 wdb_dec,bench_cycles,8875
 wdb_dec,bench_lane_symbols_per_cycle,1.0006
 wdb_dec,cell_area_um2,6389.35
