@@ -46,5 +46,9 @@ specification's test section drawn again).
 
 The run began before the pending list was edited, so the rows of clocks
 and LVS, which now have nothing under them, counted as failures; both
-rows are removed. The levels failure needs a partition run on the GDS now
-built (``make signoff-dec``).
+rows are removed. The partition's run on the GDS now built is
+``wdb_dec_signoff_9`` (``SIGNOFF PASS``, the figures of
+``wdb_dec_signoff_8``). ``signoff run signoff/wdb.toml --only
+levels,clocks,lvs`` on the same top database after both then passed all
+three checks (``SIGNOFF PARTIAL``, 3 passed), which leaves routing and
+electrical as the top's open items.

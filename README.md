@@ -20,21 +20,25 @@ edge.
 ## Status
 
 The design is **not signed off**: the partition is, the top is not. The
-partition's sign-off run `wdb_dec_signoff_8` is `SIGNOFF PASS` (28 checks,
+partition's sign-off run `wdb_dec_signoff_8` was `SIGNOFF PASS` (28 checks,
 on its GDS and the head RTL), on the database of its closing ECO
 (`wdb_dec_eco_4`), which swapped the threshold-voltage flavor of 36 cells
 of the routed `wdb_dec_route_6` and changed no wire: setup +39.5 ps at SS,
 hold +4.1 ps at FF, routing, LVS, DRC, clocks and IR drop (0.65%) pass, and
 every own check passes (local skew 43.9 ps). The partition's ECO ran again
 in the build of `wdb_route_13` and gave the same 36 swaps and the same
-netlist; its GDS differs only in its date records.
+netlist; its GDS differs only in its date records, and its sign-off run on
+that GDS, `wdb_dec_signoff_9`, is `SIGNOFF PASS` with the same figures.
 
 The top was laid out again from the floorplan in `wdb_route_13`, with the
 partition grid reaching 1 um past the row's north edge, a second slew
 repair after global routing, and a closing ECO that holds the port
 registers' clock arrivals together, speeds up the drivers of slew misses
 and routes again the nets with markers. Its whole sign-off run is
-`wdb_signoff_4`: `SIGNOFF FAIL`, with routing and electrical open (one marker, one slew pin), and clocks, LVS and levels failed only on the state of the pending list and of the partition's record: the clock and LVS checks had nothing left under their pending rows, which are now removed, and the partition's GDS, written again with new date records, had no sign-off run of its own yet (see below). Setup and hold pass in every mode at SS,
+`wdb_signoff_4`: `SIGNOFF FAIL`, with routing and electrical open (one marker, one slew pin), and clocks, LVS and levels failed only on the state of the pending list and of the partition's record: the clock and LVS checks had nothing left under their pending rows, which are now removed, and the partition's GDS, written again with new date records, had no sign-off run of its own yet. With the rows removed and the
+partition's run `wdb_dec_signoff_9` on that GDS, `signoff run --only
+levels,clocks,lvs` on the same database passes all three, so the top's
+verdict would be `SIGNOFF OPEN` on the two misses below. Setup and hold pass in every mode at SS,
 TT and FF (setup +24.1 ps, hold +5.0 ps; flat timing: setup +24.1 ps,
 hold +4.1 ps), and so do the clock check (port register skew 41.9 ps at
 SS, 43.2 at TT, 44.7 at FF against 50; 54.3 at SS in `wdb_signoff_3`), LVS (the 2 shorts of
@@ -68,17 +72,17 @@ typical only, so paths through them are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1.0 symbol per lane per cycle | 1.0006 (`bench_lane_symbols_per_cycle`) | `wdb_dec_signoff_1`, `wdb_signoff_1` |
-| `clk`, partition | 1.0 GHz at SS with OCV | setup +39.5 ps; hold at FF +4.1 ps | `wdb_dec_signoff_8` |
+| `clk`, partition | 1.0 GHz at SS with OCV | setup +39.5 ps; hold at FF +4.1 ps | `wdb_dec_signoff_9` |
 | `clk`, top | 1.0 GHz at SS with OCV | setup +24.1 ps, met in every mode and corner | `wdb_signoff_4` |
-| Hold at FF | met | partition +4.1 ps; top +5.0 ps | `wdb_dec_signoff_8`, `wdb_signoff_4` |
-| Slew | 0.32 ns | partition met; top 1 pin over, `wire5632/A` 0.340 ns at SS, 0.332 at TT, 0.329 at FF (miss; 41 at SS in `wdb_signoff_3`) | `wdb_dec_signoff_8`, `wdb_signoff_4` |
-| Clock transition | 60 ps at TT | partition met; top met | `wdb_dec_signoff_8`, `wdb_signoff_4` |
+| Hold at FF | met | partition +4.1 ps; top +5.0 ps | `wdb_dec_signoff_9`, `wdb_signoff_4` |
+| Slew | 0.32 ns | partition met; top 1 pin over, `wire5632/A` 0.340 ns at SS, 0.332 at TT, 0.329 at FF (miss; 41 at SS in `wdb_signoff_3`) | `wdb_dec_signoff_9`, `wdb_signoff_4` |
+| Clock transition | 60 ps at TT | partition met; top met | `wdb_dec_signoff_9`, `wdb_signoff_4` |
 | Flat timing across the hierarchy | met | func SS setup +24.1 ps, FF hold +4.1 ps; every mode met | `make flat-timing` on `wdb_route_13` |
 | Detailed routing | DRC clean | partition no marker; top 1 M6 short at `u_dec1`'s east edge (miss; 9 M7 markers in `wdb_route_12`) | `wdb_dec_route_6`, `wdb_route_13` |
-| DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition pass; top DRC pass (258 rules), LVS pass | `wdb_dec_signoff_8`, `wdb_signoff_4` |
-| Static IR drop | 3% at 1.25x, shared 1.0% partition, 1.4% top | partition 0.65% (1.43% in `wdb_dec_signoff_4`, with whole stacks removed); top 0.76% VDD, 1.27% VDD_DEC, 0.89% VSS from the bump map, with each partition at 26.8 mW | `wdb_dec_signoff_8`, `wdb_signoff_4` |
-| Power | | partition 26.8 mW in the workload | `wdb_dec_signoff_8` |
-| Partition size | 36,000 cells planned, size check at 48,000 | 36,188 synthesized, 39,814 in the final database | `wdb_dec_signoff_8` |
+| DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition pass; top DRC pass (258 rules), LVS pass | `wdb_dec_signoff_9`, `wdb_signoff_4` |
+| Static IR drop | 3% at 1.25x, shared 1.0% partition, 1.4% top | partition 0.65% (1.43% in `wdb_dec_signoff_4`, with whole stacks removed); top 0.76% VDD, 1.27% VDD_DEC, 0.89% VSS from the bump map, with each partition at 26.8 mW | `wdb_dec_signoff_9`, `wdb_signoff_4` |
+| Power | | partition 26.8 mW in the workload | `wdb_dec_signoff_9` |
+| Partition size | 36,000 cells planned, size check at 48,000 | 36,188 synthesized, 39,814 in the final database | `wdb_dec_signoff_9` |
 | Top size | 30,000 cells planned, size check at 60,000 | 35,079 synthesized; 48,996 in the final database (growth of `wdb_route_11` in its record) | `wdb_signoff_4` |
 | Outline | partition at most 19,000 um2, top at most 180,000 um2 | 18,802 um2; 176,078 um2 | `wdb_dec_signoff_2`, `wdb_signoff_1` |
 | Total placed cells | about 175,000 synthesized (first estimate 111,000) | 208,252 (4 x 39,814 in `wdb_dec_route_6` + 48,996 in `wdb_route_13`), fill, taps and SRAMs aside | as named |
