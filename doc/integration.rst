@@ -879,7 +879,8 @@ partition pin widened over its neighbour's metal in ``wdb_dec.lef``, VDD_DEC
 without its M8 straps, an empty model, a missing SPEF, and a fast model with
 the slow corner's arcs. It passed on all nine in 65 s on the views of
 ``wdb_handoff_1``, and on all ten on views built from ``wdb_route_12`` and
-``wdb_dec_eco_4``, the databases of ``wdb_handoff_2``. The steps and their times in ``wdb_handoff_1`` are given in
+``wdb_dec_eco_4``, the databases of ``wdb_handoff_2``. The check passes on
+the views of ``wdb_handoff_3`` (``wdb_route_13``, 37 views). The steps and their times in ``wdb_handoff_1`` are given in
 the next table.
 
 .. list-table:: Hand-off steps in wdb_handoff_1 (two threads)
@@ -905,9 +906,17 @@ the next table.
 10 Open items
 =============
 
-The block is not signed off. The misses that the sign-off runs found on these
-databases are on the pending list of the sign-off configuration, each with
-its figure, and they are summarized in the next table.
+The block is not signed off. The views of ``wdb_handoff_3`` come from the
+top's database of ``wdb_route_13`` after its closing ECO and the
+partition's database of ``wdb_dec_eco_4``. The partition passes sign-off
+on them (``wdb_dec_signoff_9``, ``SIGNOFF PASS``: setup +39.5 ps at SS,
+hold +4.1 ps at FF, IR drop 0.65%). The top's whole sign-off run on them
+is ``wdb_signoff_4``: setup +24.1 ps at SS and hold +5.0 ps at FF in every
+mode, port register skew 41.9, 43.2 and 44.7 ps at SS, TT and FF against
+50, LVS clean, DRC and IR drop (0.76% VDD, 1.27% VDD_DEC, 0.89% VSS) pass,
+and flat timing of both levels meets setup (+24.1 ps) and hold (+4.1 ps)
+in every mode. What misses is on the sign-off configuration's pending
+list, each with its figure, and in the next table.
 
 .. list-table:: Open items of the final databases
    :header-rows: 1
@@ -915,72 +924,25 @@ its figure, and they are summarized in the next table.
    * - Item
      - Figure
      - Run
-   * - Ingress input setup at SS
-     - -107.4 ps on 101 ``in_tdata`` endpoints, the wire from the north edge
-       to the band's registers
-     - ``wdb_signoff_1``
-   * - ``in_tready`` output setup at SS, port register skew
-     - -7.7 ps, and 194 ps of skew, from the reset synchronizer copy beside
-       ``in_tready``
-     - ``wdb_signoff_1``
-   * - Hold at FF into ``u_dec3``
-     - -21.0 ps from ``scan_in[12]``, ``u_dec3`` clocked 88 ps late
-     - ``wdb_signoff_1``
-   * - Flat timing of both levels
-     - Setup -163.5 ps at SS on the ingress inputs, hold -15.9 ps at FF into
-       ``u_dec3``
-     - ``wdb_signoff_1``
-   * - Slew
-     - 426 pins of the top over 0.32 ns (worst 1.20 ns), 208 of the
-       partition (worst 0.41 ns)
-     - ``wdb_signoff_1``, ``wdb_dec_signoff_1``
-   * - Partition setup at SS
-     - -2.6 ps at one lane pointer endpoint
-     - ``wdb_dec_signoff_1``
-   * - Detailed routing
-     - Two M4 spacing markers beside SRAMs at each level
-     - ``wdb_route_3``, ``wdb_dec_route_2``
-   * - Static IR drop of the partition
-     - 0.87% on VDD_DEC and 1.02% on VSS, where its share is 0.3%
-     - ``wdb_dec_signoff_1``
-   * - Clock tree of the top
-     - Insertion 697.7 ps, skew 240.8 ps, local skew 186.3 ps
-     - ``wdb_signoff_1``
-   * - Clock tree of the partition
-     - Insertion 400.3 ps, local skew 73.8 ps
-     - ``wdb_dec_signoff_1``
-   * - Reset synchronizer structure
-     - The ``clk`` synchronizer's first stage feeds six second stages
-     - ``wdb_signoff_1``
-   * - Comparison of the top's netlist with the RTL
-     - 243 outputs and 6,952 register next states differ. The likely cause,
-       flops that store the complement of their RTL register, is not proved.
-     - ``wdb_signoff_1``
-   * - Partition abstract in the top's layout
-     - Seven implant-layer obstruction differences from the abstract file.
-       The pins are equal, as the hand-off check confirms.
-     - ``wdb_signoff_1``
+   * - Detailed routing of the top
+     - One M6 short: the end of a strip-to-band wire (``net5498``) in the
+       middle channel against ``u_dec1``'s M6 obstruction at its east edge,
+       (244.39, 287.95) um
+     - ``wdb_route_13``, ``wdb_signoff_4``
+   * - Slew of the top
+     - ``wire5632/A`` 0.340 ns at SS (0.332 at TT, 0.329 at FF) against
+       0.32 ns, the band end of a 173 um strip-to-band wire on M7
+     - ``wdb_signoff_4``
+   * - The top's own clock-tree limits
+     - Insertion 613.7 ps (550), skew 103.4 ps (100), local skew 91.8 ps
+       (50), each from the master codebook SRAM's clock pin, 72 ps after
+       the mean
+     - own checks on ``wdb_route_13``
 
-Since those views were built, the partition was laid out again and closed:
-its database after the closing ECO (``wdb_dec_eco_4``, threshold-voltage
-swaps on ``wdb_dec_route_6``) passes sign-off (``wdb_dec_signoff_7``,
-``SIGNOFF PASS``), with setup +39.5 ps at SS, hold +4.1 ps at FF, no slew
-miss, clean routing, IR drop 0.65% and its own clock limits met (insertion
-307.4 ps, local skew 43.9 ps). The partition rows of the table above are
-therefore closed for that database; the hand-off has not been rebuilt from
-it, since the top has not been routed on it yet. Four top layouts on it
-(``wdb_route_4`` to ``wdb_route_7``) fixed the partition pins' access, the
-north strip's crowding (global routing without overflow) and the clock of
-the strip and of the east partition, but the last still misses setup by 604
-ps and hold by 152 ps at global route around the north strip, and no top
-database of the revised design has been routed in detail.
-
-The register slice at the ingress pins and the reset synchronizer of each
-port group, which the specification now describes, address the ingress
-setup, the ``in_tready`` setup and port skew, and the reset synchronizer
-structure in the table above. No database of the changed design has been
-built yet, so none of them is measured, and the views and figures of these
-notes still show the misses.
+Earlier misses of the first full pass (ingress setup, reset synchronizer
+structure, the top's comparison with the RTL, the partition's slew, IR drop
+and routing, the abstract's implant layers) were closed by the revised
+design and layouts; the run records under ``runs/`` give each.
 
 The hand-off views have these limits of their own. The SRAMs have typical
 timing views only, which every corner reads with a 10% derate, so the models'

@@ -64,3 +64,4 @@ wdb_handoff_2,wdb,handoff,,,,,,,,3d23b33,make handoff on wdb_route_12 and wdb_de
 wdb_route_13,wdb,eco,23.7,0.0,-0.9,0,1,8158,48996,8ba5fb9,layout at 526f45c and closing ECO at 8ba5fb9; hold -0.9 ps by the flow's extraction (+5.0 ps in sign-off); from the floorplan with the strip-edge grid halo and channel regions 1 um into the partitions; second repair after GRT (42 to 5 slew misses by estimate); DRT 60 min on 8 threads (29.0 GB peak): 2 M6 shorts at the middle channel's partition edges; closing ECO: port phase 15 clock buffers (51.8 to 35.2 ps by its measure), slew phase 3 drivers, hold 4 cells, route phase cleared 1 of 2 shorts
 wdb_signoff_4,wdb,signoff,24.1,,5.0,,1,8158,48996,8ba5fb9,SIGNOFF FAIL: open routing (1 M6 short at u_dec1's edge) and electrical (wire5632/A 0.340 ns at SS); clocks and lvs failed only on pending rows with nothing under them (port skew 41.9/43.2/44.7 ps; LVS clean); levels: the partition GDS rewritten with new dates has no run of its own yet; drc, ir (0.76/1.27/0.89%), slack, sdc and 19 more pass
 wdb_dec_signoff_9,wdb_dec,signoff,39.5,,4.1,,0,6389,39814,528462c,SIGNOFF PASS (28 checks) on the partition GDS written again in the build of wdb_route_13 (same ECO swaps and netlist as wdb_dec_eco_4; only date records differ); IR 0.65%; figures equal to wdb_dec_signoff_8
+wdb_handoff_3,wdb,handoff,,,,,,,,a13501d,make handoff on wdb_route_13 and wdb_dec_eco_4: 37 views, check passes (1447 top pins against the database, 410 partition pins, models at SS/TT/FF)

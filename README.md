@@ -58,8 +58,8 @@ four-state and clamp checks on the final netlists. What remains, each in
   ps (100) and local skew 91.8 ps (50), each from the master codebook
   SRAM's clock pin, 72 ps after the mean.
 
-`make handoff` was last built on `wdb_route_12` (`wdb_handoff_2`) and has
-not been rebuilt on `wdb_route_13`.
+`make handoff` builds every view from `wdb_route_13` and the partition's
+closing ECO, and its check passes (`wdb_handoff_3`, 37 views).
 
 The run records under `runs/` (`wdb_route_9` to `wdb_route_13`) give the
 causes found on the way, among them the global router's closing of M7 over
