@@ -84,8 +84,8 @@ WDB_ROUTE_ARGS := PRE_GLOBAL_ROUTE_TCL=flow/wdb/global_route.tcl \
 WDB_IN_route     := $(WDB_STAMPS)/cts.hash flow/wdb/plan.tcl flow/wdb/global_route.tcl \
                     flow/wdb/post_global_route.tcl --text "$(WDB_ROUTE_ARGS)"
 WDB_IN_final      = $(WDB_STAMPS)/route.hash flow/wdb/final.tcl flow/common/supply_patches.tcl $(WDB_DEC_GDS)
-WDB_IN_eco        = $(WDB_STAMPS)/final.hash flow/common/eco.tcl scripts/clock_tree.tcl constraints/wdb \
-                    --text "$(WDB_ECO_ARGS)"
+WDB_IN_eco        = $(WDB_STAMPS)/final.hash flow/common/eco.tcl flow/wdb/clock_balance.tcl \
+                    scripts/clock_tree.tcl constraints/wdb --text "$(WDB_ECO_ARGS) $(WDB_BALANCE_ARGS)"
 
 $(WDB_STAMPS)/%.hash: FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $(WDB_IN_$*)
@@ -132,7 +132,9 @@ $(WDB_STAMPS)/final.done: $(WDB_STAMPS)/final.hash $(WDB_STAMPS)/route.done
 	touch $@
 
 # Closing ECO on the routed top, as for the partition; its variant is the
-# top's sign-off database (WDB_FINAL). The local-skew phase runs first, as
+# top's sign-off database (WDB_FINAL). Late branches of the tree are made
+# faster first (flow/wdb/clock_balance.tcl), within a window of
+# WDB_BALANCE_ARGS. The local-skew phase follows, as
 # in the partition: on the database of wdb_route_13 it took the local skew
 # from 91.8 to 77.9 ps and the latest sink from 613.7 to about 599 ps with
 # 31 clock cells, and stalled with the master codebook SRAM's leaf already
@@ -150,6 +152,7 @@ WDB_PORT_SKEW_PS := 40
 WDB_ECO_ARGS := $(call eco_args,wdb,$(WDB_RESULTS)) ECO_PORT_CLOCK=clk \
                 ECO_PORT_SKEW_PS=$(WDB_PORT_SKEW_PS) ECO_SLEW=1 ECO_SPACE_SLEW_PS=305 \
                 ECO_MARKERS=$(WDB_REPORTS)/5_route_drc.rpt
+WDB_BALANCE_ARGS := BALANCE_TARGET_PS=545 BALANCE_FLOOR_PS=500
 WDB_ECO_ORFS  = $(WDB_ORFS) FLOW_VARIANT=eco
 WDB_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TC_NLDM_DFF_LIB_FILE) $$(ADDITIONAL_LIBS) \
                    $(wildcard $(DEC_VIEW_DIR)/wdb_dec_typical.lib)'
@@ -160,6 +163,8 @@ $(WDB_STAMPS)/eco.done: $(WDB_STAMPS)/eco.hash $(WDB_STAMPS)/final.done
 	mkdir -p $(WDB_FINAL)
 	cp $(WDB_RESULTS)/6_final.odb $(WDB_FINAL)/6_0_eco_in.odb
 	cp $(WDB_RESULTS)/6_final.sdc $(WDB_FINAL)/6_0_eco_in.sdc
+	$(WDB_ECO_ORFS) run RUN_SCRIPT=flow/wdb/clock_balance.tcl RUN_LOG_NAME_STEM=6_0_eco_balance \
+	  CORNERS=slow $(WDB_ECO_ARGS) $(WDB_BALANCE_ARGS)
 	$(WDB_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
 	  ECO_PHASE=clock CORNERS=slow $(WDB_ECO_ARGS)
 	for session in $(WDB_PORT_SESSIONS); do \
