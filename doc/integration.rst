@@ -881,8 +881,9 @@ the slow corner's arcs. It passed on all nine in 65 s on the views of
 ``wdb_handoff_1``, and on all ten on views built from ``wdb_route_12`` and
 ``wdb_dec_eco_4``, the databases of ``wdb_handoff_2``. The check passes on
 the views of ``wdb_handoff_3`` (``wdb_route_13``, 37 views) and of
-``wdb_handoff_4`` (``wdb_route_14``, 37 views). The steps and their times in ``wdb_handoff_1`` are given in
-the next table.
+``wdb_handoff_4`` (``wdb_route_14``, 37 views) and of ``wdb_handoff_5``
+(``wdb_route_15``, 37 views). The steps and their times in
+``wdb_handoff_1`` are given in the next table.
 
 .. list-table:: Hand-off steps in wdb_handoff_1 (two threads)
    :header-rows: 1
@@ -909,19 +910,19 @@ the next table.
 
 The block is not signed off as a whole: both levels pass the sign-off
 command, and the top misses two of its own clock-tree limits. The views of
-``wdb_handoff_4`` come from the top's database of ``wdb_route_14`` (the
-layout of ``wdb_route_13`` after a revised closing ECO) and the
-partition's database of ``wdb_dec_eco_4``. The partition passes sign-off
-on them (``wdb_dec_signoff_10``, ``SIGNOFF PASS``: setup +39.5 ps at SS,
-hold +4.1 ps at FF, IR drop 0.65%). The top's whole sign-off run on them
-is ``wdb_signoff_5``, which failed only on two pending rows with nothing
-left under them (now removed): routing is clean, no pin is over its slew
-limit (worst 0.3152 ns at SS), setup is +24.1 ps at SS and hold +5.0 ps
-at FF in every mode, port register skew is 41.3, 43.4 and 44.9 ps at SS,
-TT and FF against 50, LVS is clean, and DRC and IR drop (0.76% VDD, 1.27%
-VDD_DEC, 0.89% VSS) pass. Flat timing of both levels meets setup (+24.1
-ps) and hold (+4.1 ps) in every mode. What misses is on the sign-off
-configuration's pending list, with its figure, and in the next table.
+``wdb_handoff_5`` come from the top's database of ``wdb_route_15`` (the
+layout of ``wdb_route_13`` after a closing ECO that also balances the
+clock tree) and the partition's database of ``wdb_dec_eco_4``. The
+partition passes sign-off on them (``wdb_dec_signoff_10``, ``SIGNOFF
+PASS``: setup +39.5 ps at SS, hold +4.1 ps at FF, IR drop 0.65%). The
+top's whole sign-off run on them is ``wdb_signoff_7``, ``SIGNOFF PASS``:
+routing is clean, no pin is over its slew limit (worst 0.3152 ns at SS),
+setup is +14.4 ps at SS and hold +3.7 ps at FF in every mode, port
+register skew is 26.8, 34.4 and 39.6 ps at SS, TT and FF against 50, LVS
+is clean, and DRC and IR drop (0.81% VDD, 1.27% VDD_DEC, 0.89% VSS) pass.
+Flat timing of both levels meets setup (+14.4 ps) and hold (+4.1 ps) in
+every mode. What misses is on the sign-off configuration's pending list,
+with its figure, and in the next table.
 
 .. list-table:: Open items of the final databases
    :header-rows: 1
@@ -930,12 +931,12 @@ configuration's pending list, with its figure, and in the next table.
      - Figure
      - Run
    * - The top's own clock-tree limits
-     - Insertion 599.8 ps (550) and local skew 77.9 ps (50), both at the
-       master codebook SRAM's clock pin; skew 89.6 ps passes (100). The
-       SRAM's leaf sits at the end of a long net, and the insertion limit
-       is past a sixth of the top's sinks in a tree balanced against the
-       partitions' insertion delay
-     - own checks on ``wdb_route_14``; ``wdb_clock_1``
+     - Insertion 562.2 ps (550) and local skew 62.0 ps (50), both at the
+       master codebook SRAM's clock pin; skew 65.9 ps passes (100). The
+       SRAM's level-5 clock net runs around the SRAM column and a west-end
+       repeater drives 117 um of wire, which no threshold-voltage swap
+       cures
+     - own checks on ``wdb_route_15``; ``wdb_clock_2``
 
 Earlier misses of the first full pass (ingress setup, reset synchronizer
 structure, the top's comparison with the RTL, the partition's slew, IR drop

@@ -6,11 +6,11 @@ wdb,core_area_um2,175504
 wdb,die_area_um2,176078
 wdb,excepted_endpoints,536
 wdb,exceptions,19
-wdb,hold_slack_ns,0.004993
+wdb,hold_slack_ns,0.003654
 wdb,max_delays_ns,3
 wdb,period_ns,1
-wdb,power_mw,135.388
-wdb,setup_slack_ns,0.024126
+wdb,power_mw,135.399
+wdb,setup_slack_ns,0.014383
 wdb,synth_cells,35079
 wdb,timed_endpoints,61192
 wdb,wire_length_um,1.01436e+06
