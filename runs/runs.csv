@@ -77,3 +77,5 @@ wdb_clock_2,wdb,eco,14.85,,0.07,,,,,af70d29,"trial of the tree balance (flow/wdb
 wdb_route_15,wdb,eco,14.4,0.0,,0,0,8158,48996,af70d29,"layout of wdb_route_13 (526f45c) under the closing ECO of af70d29: balance 54 tree cells faster and 2 slower (insertion 613.9 to 562.5 ps); clock phase 3 cells (58.6 ps); port phase no swap (27.9/29.1/30.7/24.7 ps); slew 5 drivers; spacing rule on 2 nets; hold 18 cells; route phase 4 nets: 0 violations (39 min 12 s on 8 threads; 33.1 GB peak); own checks insertion 562.2 ps, skew 65.9 ps, local skew 62.0 ps"
 wdb_signoff_7,wdb,signoff,14.4,,3.7,,0,8158,48996,af70d29,"SIGNOFF PASS (29 passed): setup +14.4 ps, hold +3.7 ps (in_tdata[143] at FF), port skew 26.8/34.4/39.6 ps, clock slew 52.5 ps at TT, worst slew 0.3152 ns at SS, IR 0.81/1.27/0.89%, LVS clean, DRC pass; flat timing 6 runs 0 misses; scan 21/21, four-state runs and clamp proof pass; own checks: insertion 562.2 ps and local skew 62.0 ps miss"
 wdb_handoff_5,wdb,handoff,,,,,,,,af70d29,"make handoff on wdb_route_15 and wdb_dec_eco_4: 37 views, check passes"
+wdb_dec_signoff_12,wdb_dec,signoff,39.5,,4.1,,0,6389,39814,af70d29,make signoff in a fresh clone of af70d29 (stages reused by content); SIGNOFF PASS (27 passed; lock not applicable: no locked copy beside the clone to compare); figures equal to wdb_dec_signoff_10
+wdb_signoff_8,wdb,signoff,14.4,,3.7,,0,8158,48996,af70d29,"make signoff in the same clone: SIGNOFF PASS (28 passed; lock not applicable as above); figures equal to wdb_signoff_7; make signoff failed only on own-checks-wdb (insertion 562.2 ps, local skew 62.0 ps, pending); flat timing, scan (4 and 21 chains), four-state runs and clamp proof pass"

@@ -81,11 +81,13 @@ its extracted parasitics:
 
 The latest sink is still the master codebook SRAM's clock pin, and the
 worst pairs are still the SRAM against its read-back and write-data
-registers (62.0 and 61.1 ps). The pairs over 50 ps are now all in the
-codebook store, the register crossing and the splitter, around the two
+registers (62.0 and 61.1 ps). Of the 191 pairs over 50 ps, 161 are in the
+codebook store or between it and the register crossing, behind the two
 nets that no flavor cures (``wdb_clock_2``): the level-5 net of the
 codebook store, which runs around the SRAM column, and the west end's
-repeater net.
+repeater net. The rest are 16 in the multicast's grant-to-column
+registers and 14 on paths of the splitter, the ingress buffer and the
+register crossing.
 
 A variant of the balance with local rounds after the late ones (the leaf
 of the earlier sink of each pair over 48 ps one flavor slower, where no

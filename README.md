@@ -8,9 +8,9 @@ columns under per-column credits. It is built in SystemVerilog for ASAP7 at
 the switched rail VDD_DEC, and the top (`wdb`), with the power sequencer, is on
 the always-on rail VDD.
 
-![Routed top](runs/wdb_route_14.png)
+![Routed top](runs/wdb_route_15.png)
 
-The picture shows the routed top (run `wdb_route_14`): the four decode
+The picture shows the routed top (run `wdb_route_15`): the four decode
 partitions in a row across the north half, with the M6 bands kept for the
 top's ingress and codebook buses and the strip-to-band wires on M7 over
 the middle partitions, the ingress register slice in the north strip, and
@@ -31,38 +31,44 @@ every own check passes (local skew 43.9 ps). Its GDS was written again in
 each top build since (same swaps and netlist, new date records), and each
 time has its own run (`wdb_dec_signoff_8` to `_10`, same figures).
 
-The top's final database is `wdb_route_14`: the layout of `wdb_route_13`
-under a revised closing ECO, which routes the marker nets again with M7
-held clear over the partition obstruction that a short touched, gives
-strip-to-band wires still near the slew limit a rule of three times the
-least spacing and routes them again, and starts with the partition's
-local-skew phase. Its whole sign-off run `wdb_signoff_5` failed only on
-the pending rows of routing and electrical, which had nothing left under
-them and are removed: routing is clean (1 M6 short in `wdb_signoff_4`),
-no pin is over its slew limit (worst 0.3152 ns at SS; `wire5632/A` went
-from 0.340 to 0.158 ns), and every other check passes: setup +24.1 ps and
-hold +5.0 ps in every mode at SS, TT and FF, port register skew 41.3, 43.4
-and 44.9 ps at SS, TT and FF against 50, LVS clean, DRC, IR drop (0.76%
-VDD, 1.27% VDD_DEC, 0.89% VSS against 1.4%), equivalence, crossings,
-gate-level simulation, the macros' views, the bench, coverage and mutants.
-Flat timing of both final netlists meets setup (+24.1 ps) and hold (+4.1
-ps) in every mode, and the scan shift simulation (21 chains), both
-four-state runs and the clamp proof pass on them.
+The top's final database is `wdb_route_15`: the layout of `wdb_route_13`
+under the closing ECO, which now starts by balancing the clock tree. The
+builder had left whole branches of the register tree late, and 2,529 pairs
+of the local-skew measure over 50 ps all over the band (`wdb_clock_2`), not
+only at the codebook SRAM. The balance makes the highest tree cell of each
+late branch faster by threshold-voltage flavor, round by round, with no
+wire changed (54 cells faster, 2 slower). Its whole sign-off run
+`wdb_signoff_7` is `SIGNOFF PASS` (29 checks): routing is clean, no pin is
+over its slew limit (worst 0.3152 ns at SS), setup +14.4 ps and hold +3.7
+ps in every mode at SS, TT and FF, port register skew 26.8, 34.4 and 39.6
+ps at SS, TT and FF against 50, LVS clean, DRC, IR drop (0.81% VDD, 1.27%
+VDD_DEC, 0.89% VSS against 1.4%), equivalence, crossings, gate-level
+simulation, the macros' views, the bench, coverage and mutants. Flat
+timing of both final netlists meets setup (+14.4 ps) and hold (+4.1 ps) in
+every mode, and the scan shift simulation (21 chains), both four-state runs
+and the clamp proof pass on them. `make signoff` in a fresh clone of
+`af70d29` gave `SIGNOFF PASS` at both levels (`wdb_dec_signoff_12`,
+`wdb_signoff_8`), passed every other step, and failed only on the top's own
+clock check below (`runs/make_signoff_2.rst`).
 
 What remains open, in `signoff/pending` with its figure and the attempts
 on it:
 
-- the top's own clock-tree limits: insertion 599.8 ps (limit 550; the mean
-  is 541.5 ps, and on `wdb_route_13` a sixth of the sinks of clk were past
-  550 ps, before and after the local-skew phase, `wdb_clock_1`) and local
-  skew 77.9 ps (limit 50), both at the master codebook SRAM's clock pin,
-  whose leaf sits at the end of a long net; the skew, 89.6 ps, now passes
-  (103.4 ps in `wdb_route_13`). The insertion limit, with a tree balanced
-  against the partitions' own insertion delay from a west clock port, may
-  not be reachable at this die (`wdb_cts_5`).
+- the top's own clock-tree limits: insertion 562.2 ps (limit 550; mean
+  523.8 ps) and local skew 62.0 ps (limit 50; 191 pairs over 50 ps, 161 of
+  them in the codebook store and between it and the register crossing),
+  both at the
+  master codebook SRAM's clock pin; skew 65.9 ps passes. They were 599.8
+  and 77.9 ps on `wdb_route_14`. Two nets of the tree are beyond any flavor
+  (`wdb_clock_2`): the codebook store's level-5 net runs around the column
+  of four SRAMs at the band's center (56 ps of wire, 170 ps of slew at SS),
+  and a repeater drives 117 um of wire to the west end's leaves. Four
+  attempts are on record (`wdb_cts_5`, `wdb_route_13`, `wdb_route_14`,
+  `wdb_route_15`); the next is a tree whose branches keep to one side of
+  the SRAM column, in a new layout.
 
-`make handoff` builds every view from `wdb_route_14` and the partition's
-closing ECO, and its check passes (`wdb_handoff_4`, 37 views).
+`make handoff` builds every view from `wdb_route_15` and the partition's
+closing ECO, and its check passes (`wdb_handoff_5`, 37 views).
 
 ## Release 1.0
 
@@ -82,46 +88,49 @@ Verilator's hierarchical makefile under `make -j`, fixed in `e7874d7`;
 the partition's scan simulation, both four-state runs and the clamp proof
 passed. The block is therefore released as signed off by the sign-off
 command at both levels, with the top's two own clock-tree limits open.
+The figures below are those of the later database `wdb_route_15`.
 
-The run records under `runs/` (`wdb_route_9` to `wdb_route_14`) give the
+The run records under `runs/` (`wdb_route_9` to `wdb_route_15`) give the
 causes found on the way, among them the global router's closing of M7 over
 the partitions, which `wdb_route_12` opened.
 
 The table gives each target against the figure measured, with the run that
-gave it. Sign-off figures are those of the release run (`wdb_dec_signoff_11`
-and `wdb_signoff_6`: `make signoff` in a fresh clone of commit `e801815`, on
-the databases built at `d6d092f`); `runs/runs.csv` gives each run's commit. Sign-off figures are from extracted parasitics. SRAM timing views are
-typical only, so paths through them are estimates.
+gave it. Sign-off figures are those of `make signoff` in a fresh clone of
+commit `af70d29` (`wdb_dec_signoff_12` and `wdb_signoff_8`, on the
+partition's database of `wdb_dec_eco_4` and the top's of `wdb_route_15`);
+`runs/runs.csv` gives each run's commit. Sign-off figures are from
+extracted parasitics. SRAM timing views are typical only, so paths through
+them are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1.0 symbol per lane per cycle | 1.0006 (`bench_lane_symbols_per_cycle`) | `wdb_dec_signoff_1`, `wdb_signoff_1` |
-| `clk`, partition | 1.0 GHz at SS with OCV | setup +39.5 ps; hold at FF +4.1 ps | `wdb_dec_signoff_11` |
-| `clk`, top | 1.0 GHz at SS with OCV | setup +24.1 ps, met in every mode and corner | `wdb_signoff_6` |
-| Hold at FF | met | partition +4.1 ps; top +5.0 ps | `wdb_dec_signoff_11`, `wdb_signoff_6` |
-| Slew | 0.32 ns | partition met; top met, worst 0.3152 ns at SS (1 pin over in `wdb_signoff_4`, 41 in `wdb_signoff_3`) | `wdb_dec_signoff_11`, `wdb_signoff_6` |
-| Clock transition | 60 ps at TT | partition met; top met (52.4 ps) | `wdb_dec_signoff_11`, `wdb_signoff_6` |
-| Flat timing across the hierarchy | met | func SS setup +24.1 ps, FF hold +4.1 ps; every mode met | `make flat-timing` on `wdb_route_14` |
-| Detailed routing | DRC clean | partition no marker; top no marker (1 M6 short in `wdb_route_13`) | `wdb_dec_route_6`, `wdb_route_14`, `wdb_signoff_6` |
-| DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition pass; top DRC pass (258 rules), LVS pass | `wdb_dec_signoff_11`, `wdb_signoff_6` |
-| Static IR drop | 3% at 1.25x, shared 1.0% partition, 1.4% top | partition 0.65% (1.43% in `wdb_dec_signoff_4`, with whole stacks removed); top 0.76% VDD, 1.27% VDD_DEC, 0.89% VSS from the bump map, with each partition at 26.8 mW | `wdb_dec_signoff_11`, `wdb_signoff_6` |
-| Power | | partition 26.8 mW in the workload; top 135.4 mW in the workload at SS | `wdb_dec_signoff_11`, `wdb_signoff_6` |
-| Partition size | 36,000 cells planned, size check at 48,000 | 36,188 synthesized, 39,814 in the final database | `wdb_dec_signoff_11` |
-| Top size | 30,000 cells planned, size check at 60,000 | 35,079 synthesized; 48,996 in the final database (growth of `wdb_route_11` in its record) | `wdb_signoff_6` |
+| `clk`, partition | 1.0 GHz at SS with OCV | setup +39.5 ps; hold at FF +4.1 ps | `wdb_dec_signoff_12` |
+| `clk`, top | 1.0 GHz at SS with OCV | setup +14.4 ps, met in every mode and corner (+24.1 ps in `wdb_signoff_6`, before the clock balance) | `wdb_signoff_8` |
+| Hold at FF | met | partition +4.1 ps; top +3.7 ps | `wdb_dec_signoff_12`, `wdb_signoff_8` |
+| Slew | 0.32 ns | partition met; top met, worst 0.3152 ns at SS (1 pin over in `wdb_signoff_4`, 41 in `wdb_signoff_3`) | `wdb_dec_signoff_12`, `wdb_signoff_8` |
+| Clock transition | 60 ps at TT | partition met; top met (52.5 ps) | `wdb_dec_signoff_12`, `wdb_signoff_8` |
+| Flat timing across the hierarchy | met | func SS setup +14.4 ps, FF hold +4.1 ps; every mode met | `make flat-timing` on `wdb_route_15` |
+| Detailed routing | DRC clean | partition no marker; top no marker (1 M6 short in `wdb_route_13`) | `wdb_dec_route_6`, `wdb_route_15`, `wdb_signoff_8` |
+| DRC, LVS (metal traced to pins) | no class beyond a stock block's | partition pass; top DRC pass (258 rules), LVS pass | `wdb_dec_signoff_12`, `wdb_signoff_8` |
+| Static IR drop | 3% at 1.25x, shared 1.0% partition, 1.4% top | partition 0.65% (1.43% in `wdb_dec_signoff_4`, with whole stacks removed); top 0.81% VDD, 1.27% VDD_DEC, 0.89% VSS from the bump map, with each partition at 26.8 mW | `wdb_dec_signoff_12`, `wdb_signoff_8` |
+| Power | | partition 26.8 mW in the workload; top 135.4 mW in the workload at SS | `wdb_dec_signoff_12`, `wdb_signoff_8` |
+| Partition size | 36,000 cells planned, size check at 48,000 | 36,188 synthesized, 39,814 in the final database | `wdb_dec_signoff_12` |
+| Top size | 30,000 cells planned, size check at 60,000 | 35,079 synthesized; 48,996 in the final database (growth of `wdb_route_11` in its record) | `wdb_signoff_8` |
 | Outline | partition at most 19,000 um2, top at most 180,000 um2 | 18,802 um2; 176,078 um2 | `wdb_dec_signoff_2`, `wdb_signoff_1` |
-| Total placed cells | about 175,000 synthesized (first estimate 111,000) | 208,252 (4 x 39,814 in `wdb_dec_route_6` + 48,996 in `wdb_route_14`), fill, taps and SRAMs aside | as named |
+| Total placed cells | about 175,000 synthesized (first estimate 111,000) | 208,252 (4 x 39,814 in `wdb_dec_route_6` + 48,996 in `wdb_route_15`), fill, taps and SRAMs aside | as named |
 | SLVT share | at most 35% per level | 8.1% partition, 12.3% top | own checks on the final databases |
 | Utilization, partition | about 52% | 50.5% | own checks, `wdb_dec_eco_4` |
 | Channels, partition row | at most 12 um, north half | 9.99 um widest; partitions' south edges 0.95 um above the midline | own checks |
-| Clock tree (own limits) | insertion 400/550 ps, skew 100 ps, local skew 50 ps | partition 307.4 / 63.6 / 43.9 ps after the closing ECO (56.4 ps local skew on `wdb_dec_route_6` before it); top 599.8 (mean 541.5) / 89.6 / 77.9 ps (insertion and local skew miss, at the master codebook SRAM's clock pin; 613.7 / 103.4 / 91.8 in `wdb_route_13`) | own checks, `wdb_dec_eco_4`, `wdb_route_14` |
-| Scan shift | every chain flushed, `pwr_en` high, clamps open | 21 chains of the block pass | `make scan-sim-wdb` on `wdb_route_14` |
-| Clamp proof, four-state reset and power runs | one clamp per output; nothing unknown past the clamps | pass on the final netlists of both levels | `make clamp-proof xsim-reset xsim-power` on `wdb_route_14` |
+| Clock tree (own limits) | insertion 400/550 ps, skew 100 ps, local skew 50 ps | partition 307.4 / 63.6 / 43.9 ps after the closing ECO (56.4 ps local skew on `wdb_dec_route_6` before it); top 562.2 (mean 523.8) / 65.9 / 62.0 ps (insertion and local skew miss, at the master codebook SRAM's clock pin; 599.8 / 89.6 / 77.9 in `wdb_route_14`) | own checks, `wdb_dec_eco_4`, `wdb_route_15` |
+| Scan shift | every chain flushed, `pwr_en` high, clamps open | 21 chains of the block pass | `make scan-sim-wdb` on `wdb_route_15` |
+| Clamp proof, four-state reset and power runs | one clamp per output; nothing unknown past the clamps | pass on the final netlists of both levels | `make clamp-proof xsim-reset xsim-power` on `wdb_route_15` |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `wdb_dec_signoff_1`, `wdb_signoff_1` |
 | Coverage | 90% lines and branches | pass at both levels | as above |
 
 Own checks, flat timing, the scan shift simulation and the four-state runs
 were run with the settings that `make signoff` gives them, on the final
-databases of `wdb_route_14` and the partition's closing ECO (`wdb_dec_eco_4`).
+databases of `wdb_route_15` and the partition's closing ECO (`wdb_dec_eco_4`).
 Mutants and coverage of the revised RTL pass.
 
 The closing ECO (`make dec-eco`, `flow/common/eco.tcl`) swaps cells between
@@ -132,7 +141,10 @@ cells on setup paths under 5 ps faster and slower ones on hold misses. Its
 result is the partition's sign-off database. Earlier ECO rounds that added
 and resized cells could not reroute the changed nets clean
 (`wdb_dec_eco_1` to `wdb_dec_eco_3`). The top has the same stage
-(`make wdb-eco`), clock phase first, and three more steps: a port phase,
+(`make wdb-eco`), and four more steps. First, a balance of the clock tree
+(`flow/wdb/clock_balance.tcl`) makes the highest tree cell of each late
+branch faster until no sink is later than 545 ps, keeping every sink after
+500 ps, then the clock phase runs. A port phase,
 one corner and mode a session, brings the port registers of clk within
 40 ps of their mean by faster flavors of the clock buffers behind the late
 ones; the timing phase first makes the drivers of slew misses faster, and
@@ -141,7 +153,7 @@ spacing on M4 to M7 and takes its wires off; and a route phase, last,
 unroutes the nets that the route stage's marker report names and routes
 them with the spaced nets again on their guides, with the layer above
 held clear over a partition obstruction that a short touched. On
-`wdb_route_14` it routed 4 nets in 42 minutes to no violation.
+`wdb_route_15` it routed 4 nets in 39 minutes to no violation.
 
 The partition holds about 36,000 cells where the plan estimated 24,000. The
 four codebook slots (limits and offsets) and the two-beat bit buffer of each
