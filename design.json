@@ -68,7 +68,8 @@
       "+test=cfgrst",
       "+test=pwrdown",
       "+test=pwrfast",
-      "+test=order"
+      "+test=order",
+      "+test=loadcount"
     ],
     "timescale": "1ns/1ps"
   },

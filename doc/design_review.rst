@@ -304,9 +304,11 @@ faults shown by a failing case are listed in the next table.
        acknowledged with its data and never performed again. Otherwise the
        interface states both outcomes and forbids register access while
        ``rst_n`` is asserted. Done in the second form: the interface's reset
-       table states that such an access is performed again and that no
-       register access may be in progress while ``rst_n`` asserts. The RTL
-       is unchanged.
+       table states that such an access is acknowledged with its outcome from
+       before the reset, possibly while ``rst_n`` is low, and is performed
+       again only when ``rst_n`` clears its acknowledge before the cfg_clk
+       side has seen it. It also states that no register access may be in
+       progress while ``rst_n`` asserts. The RTL is unchanged.
      - Not covered yet. ``rst`` offers beats and ``cfgrst`` resets the other
        domain.
    * - V3

@@ -461,8 +461,8 @@ sequencer's synchronizer.
    * - VDD_DEC stays in range while ``pwr_en`` is high.
      - The partitions may be running, with their outputs passing the clamps.
    * - VDD_DEC is switched off only after ``pwr_en`` falls.
-     - ``pwr_en`` falls after the clamps are set and the partitions are in
-       reset.
+     - ``pwr_en`` falls five cycles after the clamps are set and one cycle
+       after every partition flop has taken the partition reset.
    * - ``pwr_good`` is high only while VDD_DEC is in range.
      - The sequencer releases the partition resets 16 cycles after it sees
        ``pwr_good`` high.

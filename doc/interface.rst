@@ -228,7 +228,8 @@ holds no entry past the sixteenth.
 
 A substream is a run of payload beats on one lane, decoded with one codebook
 slot and delivered to one set of columns. It starts with an opening beat, whose
-bits ``[63:0]`` hold its descriptor.
+bits ``[63:0]`` hold its descriptor. Its other beats are the next ``beats`` - 1
+payload beats on its lane, and none of them may be an opening beat.
 
 .. list-table:: Substream descriptor (opening beat bits 63:0)
    :header-rows: 1
@@ -241,7 +242,7 @@ bits ``[63:0]`` hold its descriptor.
      - Columns that receive every word of the substream
    * - ``[17:16]``
      - slot
-     - Codebook slot of the lane
+     - Codebook slot of the lane, loaded (``SLOT_MAP``) when the substream opens
    * - ``[31:20]``
      - beats
      - Payload beats in the substream, opening beat included, 1 to 4095
@@ -261,7 +262,8 @@ Symbol ``j`` of a substream goes into word ``j div 8``, bits
 ``ceil(count / 8)`` words, and the unused bytes of its last word are zero.
 Every word goes to every column in the mask. A word with an empty mask is
 removed inside its partition without delivery. A payload beat that is not an
-opening beat, sent to a lane that holds no substream, is discarded.
+opening beat, sent to a lane on which no substream has beats still to come, is
+discarded.
 
 2.3 Stream rules
 ----------------
@@ -355,9 +357,9 @@ Each partition pushes its words into its own 4-entry receive queue. In each
 cycle the multicast grants a set of queue heads, visiting the partitions in a
 rotating priority order. A head is granted when every column in its mask holds
 a credit, its mask shares no column with a head already granted this cycle,
-and it shares no column with the reserved mask. When the highest-priority head
-is not granted, its mask is the reserved mask for the next cycle, so that a
-wide mask cannot starve. In a stream that keeps rule 1 the undelivered words of
+and, unless it is the highest-priority head, it shares no column with the
+reserved mask. When the highest-priority head is not granted, its mask is the
+reserved mask for the next cycle, so that a wide mask cannot starve. In a stream that keeps rule 1 the undelivered words of
 a column all come from one lane, so heads of different partitions never share
 a column and the reservation changes no outcome. It stays as a guard for
 streams that break the rule. The priority moves to the next partition after a cycle
@@ -382,14 +384,14 @@ the top delivers it at most 3 cycles after that.
 The port is a four-phase handshake on ``cfg_clk``. The host raises ``reg_req``
 with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all of them until
 ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host
-then lowers ``reg_req``, and ``reg_ack`` falls after it. The next request may be
-raised once ``reg_ack`` is low. ``ID`` and ``SCRATCH`` are in the cfg_clk
-domain. Every other register is in the clk domain and is reached through the
-crossing, so its access takes about 4 cfg_clk cycles and 6 clk cycles more.
-Every access is acknowledged within 32 cfg_clk cycles while ``clk`` runs and
-``rst_n`` is high, except the first one after ``cfg_rst_n``, which may first
-wait for an abandoned access to end. Unmapped addresses are answered by the
-clk side, read 0 and ignore writes. Every writable register resets to 0.
+then lowers ``reg_req``, and ``reg_ack`` falls at the first rising cfg_clk edge
+at which ``reg_req`` is low. The next request may be raised once ``reg_ack`` is
+low. ``ID`` and ``SCRATCH`` are in the cfg_clk domain. Every other register is
+in the clk domain and is reached through the crossing, so its access takes
+about 4 cfg_clk cycles and 6 clk cycles more. Every access is acknowledged
+within 32 cfg_clk cycles while ``clk`` runs and ``rst_n`` is high, except the
+first one after ``cfg_rst_n`` (section 7). Unmapped addresses are answered by
+the clk side, read 0 and ignore writes. Every writable register resets to 0.
 
 5.2 Register map
 ----------------
@@ -416,7 +418,9 @@ clk side, read 0 and ignore writes. Every writable register resets to 0.
    * - 0x014
      - ``LOAD_COUNT``
      - RO
-     - [31:0] beats accepted with ``in_tlast`` high
+     - [31:0] beats accepted with ``in_tlast`` high. A beat accepted at clk
+       edge ``n`` is counted from edge ``n+2``, whether or not the stream moves
+       on.
    * - 0x020
      - ``POWER_CTRL``
      - WO
@@ -424,7 +428,8 @@ clk side, read 0 and ignore writes. Every writable register resets to 0.
    * - 0x024
      - ``POWER_STATUS``
      - RO, [8] W1C
-     - [2:0] state, [4] synchronized ``pwr_good``, [5] ``pwr_en``, [8] power fault
+     - [2:0] state, [4] synchronized ``pwr_good``, [5] ``pwr_en`` (the pin,
+       1 in test mode), [8] power fault
    * - 0x030
      - ``RELOAD``
      - RW
@@ -462,8 +467,9 @@ The type bit labels a codebook for software and does not change decoding, since
 both types are bytes. The error bits of ``STATUS`` are cleared by writing 1. A
 set and a clear in the same cycle leave the bit set, and ``order_error`` is
 set again while the beat that broke rule 1 is still held. A ``RELOAD`` write
-that is refused leaves the register's fields unchanged. All clk-domain registers are reset by ``rst_n``. Master
-codebook SRAM contents are not reset.
+that is refused leaves the register's fields unchanged. Reserved bits read 0
+and ignore writes, and ``POWER_CTRL`` reads 0. All clk-domain registers are
+reset by ``rst_n``. Master codebook SRAM contents are not reset.
 
 5.3 Master codebooks
 --------------------
@@ -487,19 +493,24 @@ otherwise.
 ----------
 
 A write of ``RELOAD`` copies codebook ``RELOAD.codebook`` into slot
-``RELOAD.slot`` of every lane in ``RELOAD_LANES``, with the limits and offsets
-computed from ``CB_LEN``. It is accepted only while the power state is ON and no
-reload is busy. Otherwise it is ignored and sets ``STATUS.reload_error``.
+``RELOAD.slot`` of every lane in ``RELOAD_LANES`` as it stands at the
+``RELOAD`` write, with the limits and offsets computed from ``CB_LEN``. It is
+accepted only while the power state is ON and no reload is busy. Otherwise it
+is ignored and sets ``STATUS.reload_error``.
 
 The lanes are reloaded one at a time, in ascending order. For each lane the
 splitter stops sending opening beats to it, holding the stream at the lane's
 next opening beat if that beat reaches the head. Once the lane is idle, its 64
 table words and 12 length descriptors are written, which takes 76 cycles, its
-``SLOT_MAP`` entry is updated and the hold ends. A substream opened on the lane
-before its hold began decodes with the old contents of the slot, and one opened
-after it with the new contents. Software that needs a fixed outcome reloads
-between loads, or a slot that no open substream uses. ``RELOAD.busy`` stays
-high until the last lane is done.
+``SLOT_MAP`` entry is updated and the hold ends. For a lane that is idle when
+its hold begins, and has been sent no beat in the 8 cycles before, the hold
+ends 86 cycles after it began, and the next lane's hold begins one cycle later.
+A substream opened on the lane before its hold began decodes with the old
+contents of the slot, and one opened after it with the new contents. Software
+that needs a fixed outcome reloads between loads, or a slot that no open
+substream uses. ``RELOAD.busy`` stays high until the last lane is done.
+``CB_LEN`` of a codebook must not be written while a reload or the wake's
+replay copies that codebook.
 
 6 Power sequence
 ================
@@ -535,18 +546,25 @@ A power-down request (``POWER_CTRL[0]``) is taken in ON. The splitter keeps
 sending beats, opening beats included, until it reaches a quiet point, a point
 of the stream at which no substream has beats still to come, and stops there.
 The sequencer then waits until every partition reports ``dec_idle`` and the
-multicast holds no word, sets the clamps, asserts the partition resets, lowers
-``pwr_en`` and enters DOWN, each step at least one cycle after the one before. It enters OFF once the synchronized ``pwr_good`` is
-low. A reload in progress is finished before the drain begins.
+multicast holds no word. A reload in progress is finished in DRAIN, before the
+clamps are set. The clamps are set at a clk edge ``E``, and the partition
+resets follow, with the partitions' ``rst_n`` pins low from edge ``E+1``.
+Every partition flop has taken its reset at edge ``E+4``, and at edge ``E+5``
+the sequencer lowers ``pwr_en`` and enters DOWN. It enters OFF once the
+synchronized ``pwr_good`` is low.
 
 A power-up request (``POWER_CTRL[1]``) is taken in OFF only. The sequencer
 raises ``pwr_en``, waits for the synchronized ``pwr_good``, holds the partition
-resets for 16 more cycles and releases them. In RELOAD it replays every loaded
-slot of the slot map into the lane tables, writing each (slot, codebook) group
-of lanes together, and counts its own writes, since the clamped partitions are
-not read. It then enters ON and releases the clamps one cycle later, and the
+resets for 16 more cycles and releases them. In RELOAD it waits 16 cycles and
+then replays every loaded slot of the slot map into the lane tables from the
+master codebooks and ``CB_LEN`` as they stand then, writing each (slot,
+codebook) group of lanes together and counting its own writes, since the
+clamped partitions are not read. The replay takes 83 cycles for each group and
+one cycle for each other slot and codebook pair (64 pairs in all). The
+sequencer then enters ON and releases the clamps one cycle later, and the
 splitter goes on from where it stopped. No partition output can be valid in
-that cycle, since the first beat reaches a partition only after ON. A request in any other state is ignored.
+that cycle, since the first beat reaches a partition only after ON. A request
+in any other state is ignored.
 
 A fall of the synchronized ``pwr_good`` in ON, DRAIN, RELOAD or in WAKE after
 it was seen high lowers ``pwr_en``, sets ``POWER_STATUS.fault`` and enters OFF,
@@ -571,21 +589,25 @@ and the slot map empty, and reaches ON once ``pwr_good`` has been seen.
        descriptors, slot map, ``STATUS``, ``LOAD_COUNT``, sequencer to WAKE.
        Beats accepted before it are lost. ``in_tready`` and ``col_valid`` are
        low from the moment it asserts until the logic behind them has left
-       reset. A
-       register access waiting in the crossing is performed after it ends,
-       and ``reg_ack`` does not rise for it before then. An access that the
-       clk side has performed but whose acknowledge has not yet reached
-       ``reg_ack`` when ``rst_n`` asserts is performed again after it ends,
-       with the clk-domain registers at their reset values, so software must
-       not have a register access in progress while it asserts ``rst_n``.
-       Master SRAM and lane table contents are kept, but the lanes' slots
-       must be reloaded.
+       reset. A register access waiting in the crossing is performed after it
+       ends, and ``reg_ack`` does not rise for it before then. An access that
+       the clk side has performed when ``rst_n`` asserts is acknowledged with
+       its outcome from before the reset, and its acknowledge can rise while
+       ``rst_n`` is low. Only when ``rst_n`` clears that acknowledge before the
+       cfg_clk side has seen it is the access performed again after the
+       reset, with the clk-domain registers at their reset values. Software
+       must not have a register access in progress while it asserts
+       ``rst_n``. Master SRAM and lane table contents are kept, but the lanes'
+       slots must be reloaded.
    * - ``cfg_rst_n``
      - The cfg_clk domain: ``SCRATCH`` and the register port. ``reg_ack`` is
        low from the moment it asserts. An access in progress is abandoned. A
-       write that the clk side had already performed stays performed. The
-       port takes its next request once the clk side has ended the abandoned
-       one. Streaming goes on.
+       write that the clk side had already performed stays performed. One
+       that it has not yet performed may still be performed, once. The port
+       takes no request for 16 cfg_clk cycles after the release, so a request
+       raised then is first taken at the 19th rising cfg_clk edge at which
+       ``cfg_rst_n`` is high. Any request waits, in addition, until the clk
+       side has ended an abandoned access. Streaming goes on.
 
 Both resets assert asynchronously. ``cfg_rst_n`` is released on the second
 rising cfg_clk edge at which it is high, and ``reg_ack`` with it. For ``rst_n``,

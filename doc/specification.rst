@@ -98,7 +98,7 @@ synchronizers and ``wdb_clamp`` for the clamp cells.
    * - ``wdb_ingress``
      - top
      - 256-entry FIFO in two 256x128 SRAMs with a bypass while empty, skid
-       buffers on both sides
+       buffers on both sides, ``LOAD_COUNT``
    * - ``wdb_split``
      - top
      - Chunk parser, beat bus, lane beat credits, column order holds, quiet
@@ -154,8 +154,8 @@ lanes are in the run records.
 The ingress port is registered in the north strip, beside its pins, by the
 register slice ``wdb_inslice``. Its output register drives the wire south
 straight from its flops, and loads at every edge at which it is free: from
-the skid register if that holds a beat, else from ``in_tdata`` and
-``in_tlast``, so one two-input mux stands between a data pin and its flop. A
+the skid register if that holds a beat, else from ``in_tdata``, so one
+two-input mux stands between a data pin and its flop. A
 beat accepted (``in_tvalid`` and the gated ``in_tready`` both high) while the
 output register cannot leave goes to the skid register, and ``in_tready``
 falls at the same edge. It rises again at the edge at which the skid
@@ -181,6 +181,13 @@ and the wire to the band missed setup by 302 ps (``wdb_route_7``), which is
 why the slice now ends in a register. The slice adds one cycle to the ingress latency. A
 beat accepted at edge ``n`` enters the buffer at edge ``n+1`` and, while the
 buffer is empty, is offered to the splitter from edge ``n+2``.
+
+``in_tlast`` is not carried with the beat and has no use other than
+``LOAD_COUNT``. A flop of the slice (``last_accepted``) registers each
+acceptance with ``in_tlast`` high. The buffer registers it again, because the
+wire from the north strip has a cycle of its own as the beats do, and its
+counter then adds it. A last beat is therefore counted when the port accepts
+it, and a stopped splitter or a full buffer does not delay the count.
 
 The ingress buffer stores each beat across both 256x128 SRAMs at one address,
 so a cycle is either a write or a read and data that passes through the SRAMs
@@ -406,8 +413,10 @@ of ``reg_ack``, so the port and its logic leave reset together, on the second
 cfg_clk edge.
 
 A partition's reset is the AND of the top's synchronized reset and the
-sequencer's partition reset, driven from a top flop, and is registered again
-at the partition's pin.
+sequencer's partition reset, driven from a top flop (``part_rst_n``), and is
+registered again at the partition's pin. Inside ``wdb_dec`` the pin register
+feeds one branch register for each lane, one for the packer and one for the
+port registers, and the units take their synchronous reset from these.
 
 .. list-table:: Timing modes
    :header-rows: 1
@@ -453,7 +462,13 @@ isolation of PD_DEC.
 
 The sequencer's steps are given in section 6 of the interface document. A
 power-down takes effect at a quiet point of the stream, after the substreams in
-progress have received all their beats.
+progress have received all their beats. In DRAIN the sequencer sets
+``clamp_flop``, and the clamp registers under the partitions follow at the
+next edge, together with ``part_reset``. The partition reset then passes
+``part_rst_n``, the partition's pin register and its branch registers, so the
+units take it at the fourth edge after ``part_reset``. The sequencer counts
+these edges (``RESET_STAGES`` = 4) and lowers ``pwr_en`` at the next one, so
+that the rail drops only after every partition flop is in reset.
 
 7 Floorplan
 ===========
@@ -835,8 +850,9 @@ into the state that reads it, and the partitions ignore the reload bus while
 the whole design. The other inverts the clock of one codebook length
 register's clock gate, which moves its update by half a cycle. It shows only
 when a register write of that count meets a reload's read of it in the same
-clk cycle, an order that the interface leaves free and that no test from the
-ports can place.
+clk cycle. The interface forbids a ``CB_LEN`` write to a codebook while a
+reload or the wake's replay copies it, so no test that keeps the interface can
+place that meeting.
 
 Icarus runs the four-state checks: no control output unknown after reset, and
 a power-down and wake with the partition outputs forced unknown. A scan shift

@@ -44,6 +44,7 @@ OP_PWR_EN = 0x15      # a expected level of pwr_en
 OP_TEST_MODE = 0x16   # a level of test_mode
 OP_RST_COVER = 0x17   # a, b: falls of rst_n seen with in_tready high, with col_valid high
 OP_INGRESS = 0x18     # a stalled cycles, b stalls right after a beat taken, c longest run of beats
+OP_LOAD_COUNT = 0x19  # a cycles with no beat taken, b 1 if in_tready must hold a beat back: LOAD_COUNT read and compared
 NONE = 0xFFFFFFFF
 
 # Offer of the first beat after rst_n: before the release, at it, at the edge after it
@@ -72,6 +73,7 @@ STATE_MASK = 0x7
 BEAT_BITS = m.BEAT_BITS
 HDR_MAX_BEATS = m.HDR_MAX_BEATS
 COL_CREDITS = 4
+INGRESS_BEATS = 256
 STATUS_LANE_ERROR, STATUS_ORDER_ERROR, STATUS_RELOAD_ERROR = 1, 2, 4
 POWER_FAULT = 1 << 8
 BUSY = 1 << 31
@@ -234,6 +236,38 @@ class Case:
         load = m.Load([], rng=self.rng)
         load.symbols, load.total_symbols = [0] * m.COLS, 0
         self.segments.append(load)
+        return len(self.segments) - 1
+
+    def series(self, groups):
+        """Loads back to back in one stream segment, each with in_tlast on its last beat."""
+        loads = [m.Load(subs, rng=self.rng, random_fill=True) for subs in groups]
+        segment = m.Load([], rng=self.rng)
+        segment.beats = [beat for load in loads for beat in load.beats]
+        segment.tlast = [last for load in loads for last in load.tlast]
+        slots = {(lane, slot): m.LaneSlot(self.master[k]) for lane in range(m.NLANES)
+                 for slot, k in enumerate(self.slots[lane]) if k is not None}
+        words = [[] for _ in range(m.COLS)]
+        for load in loads:
+            for c, column in enumerate(m.column_words(load.opening_order)):
+                words[c].extend(column)
+        decoded, lane_errors = m.decode_stream(segment.beats, slots)
+        assert decoded == words and not lane_errors, f"{self.name}: series does not decode to its words"
+        for c in range(m.COLS):
+            self.phases[-1][c].extend(words[c])
+        segment.symbols = [sum(load_symbols) for load_symbols in zip(*(m.column_symbols(load.opening_order) for load in loads))]
+        segment.total_symbols = sum(sub.count for load in loads for sub in load.substreams)
+        self.segments.append(segment)
+        return len(self.segments) - 1
+
+    def empty_loads(self, count):
+        """Empty chunk headers, each with in_tlast, reserved bits random."""
+        segment = m.Load([], rng=self.rng)
+        segment.beats = [self.rng.getrandbits(BEAT_BITS - 5) << 5 for _ in range(count)]
+        segment.tlast = [1] * count
+        words, lane_errors = m.decode_stream(segment.beats, {})
+        assert not any(words) and not lane_errors
+        segment.symbols, segment.total_symbols = [0] * m.COLS, 0
+        self.segments.append(segment)
         return len(self.segments) - 1
 
     def checkpoint(self):
@@ -851,7 +885,8 @@ def cfgrst():
 
 
 def pwrdown():
-    """Power-down in mid-load, OFF, wake with the slot map replayed, the rest of the stream."""
+    """Power-down in mid-load, OFF, wake with the slot map replayed, the rest of the stream,
+    then a power-down held in DRAIN by a word that waits for its column's credit."""
     case = Case("pwrdown", 19, 500_000)
     rng = case.rng
     case.op(OP_REGULATOR, 200, 400)
@@ -905,6 +940,28 @@ def pwrdown():
     case.op(OP_WAIT_CHECK, case.checkpoint())
     case.check_slot_maps()
     case.rd(m.REG_LOAD_COUNT, 2)
+
+    # Power-down that waits for one word held back by its column
+    # Column 0 keeps all four entries, so the last word of the load stays in
+    # the receive queue after the lane is idle. The sequencer must stay in
+    # DRAIN until the bench frees one entry and the word is delivered.
+    case.op(OP_COLCFG, 0x0001, 1 | (1 << 16), COL_CREDITS)
+    held = case.load([case.sub(0, 0x0001, 0, 8 * COL_CREDITS + 8)])
+    assert len(case.segments[held].substreams[0].words) == COL_CREDITS + 1
+    case.op(OP_GO, held)
+    case.op(OP_WAIT_WORDS, sum(len(words) for words in case.phases[-1]) - 1)
+    case.op(OP_DELAY, 200)
+    case.wr(m.REG_POWER_CTRL, 1, "power-down request")
+    case.poll(m.REG_POWER_STATUS, m.PWR_DRAIN, STATE_MASK, "state DRAIN")
+    case.op(OP_DELAY, 200)
+    case.rd(m.REG_POWER_STATUS, m.PWR_DRAIN | 0x30, 0x137, "still DRAIN with the word held")
+    case.op(OP_COLCFG, 0x0001, 1 | (1 << 16), COL_CREDITS - 1)
+    case.poll(m.REG_POWER_STATUS, m.PWR_OFF, STATE_MASK, "state OFF")
+    case.op(OP_CHECK, case.checkpoint())
+    case.op(OP_COLCFG, 0x0001, 0 | (5 << 16), 0)
+    case.wr(m.REG_POWER_CTRL, 2, "power-up request")
+    case.poll(m.REG_POWER_STATUS, m.PWR_ON, STATE_MASK, "state ON")
+    case.rd(m.REG_LOAD_COUNT, 3)
     case.rd(m.REG_STATUS, 0)
     return case
 
@@ -1003,6 +1060,51 @@ def order():
     return case
 
 
+def loadcount():
+    """LOAD_COUNT against the last beats taken at the port: empty loads offered back to back
+    in OFF until in_tready stays low, then short loads into columns that keep their credits."""
+    case = Case("loadcount", 22, 200_000)
+    rng = case.rng
+    setup(case, ["lap12"])
+    case.op(OP_COLCFG, 0xFFFF, 0 | (4 << 16), 0)
+    case.op(OP_PRODUCER, 0)
+
+    # Splitter stopped in OFF
+    # Twice the ingress buffer's depth, so that the port stops taking beats
+    # with the buffer and the register slice full.
+    flood = case.empty_loads(2 * INGRESS_BEATS)
+    case.wr(m.REG_POWER_CTRL, 1, "power-down request")
+    case.poll(m.REG_POWER_STATUS, m.PWR_OFF, STATE_MASK, "state OFF")
+    case.op(OP_GO, flood)
+    case.op(OP_LOAD_COUNT, 8, 1)
+    case.op(OP_DELAY, 2000)
+    case.op(OP_LOAD_COUNT, 8, 1)
+    case.wr(m.REG_POWER_CTRL, 2, "power-up request")
+    case.poll(m.REG_POWER_STATUS, m.PWR_ON, STATE_MASK, "state ON")
+    case.op(OP_WAIT_BEATS, flood, 2 * INGRESS_BEATS)
+    case.op(OP_LOAD_COUNT, 8, 0)
+    case.rd(m.REG_LOAD_COUNT, 2 * INGRESS_BEATS)
+
+    # Splitter stopped by the columns
+    # Every column keeps its four entries, so the lanes stop with full
+    # staging regions and the ingress fills behind them. Each load is a
+    # header and one payload beat, so one of the two beats held in the
+    # register slice is a last beat.
+    case.op(OP_COLCFG, 0xFFFF, 1 | (1 << 16), COL_CREDITS)
+    groups = [[case.sub(lane, 1 << lane, 0, rng.randrange(8, 25))] for _ in range(150) for lane in (0, 5, 10, 15)]
+    assert all(group[0].nbeats == 1 for group in groups)
+    stalled = case.series(groups)
+    case.op(OP_GO, stalled)
+    case.op(OP_DELAY, 2000)
+    case.op(OP_LOAD_COUNT, 8, 1)
+    case.op(OP_COLCFG, 0xFFFF, 0 | (4 << 16), 0)
+    case.op(OP_WAIT_CHECK, case.checkpoint())
+    case.op(OP_LOAD_COUNT, 8, 0)
+    case.rd(m.REG_LOAD_COUNT, 2 * INGRESS_BEATS + len(groups))
+    case.rd(m.REG_STATUS, 0)
+    return case
+
+
 def xsim_power():
     """Gate-level power run: power-down in mid-load on one lane of each
     partition, OFF, wake with the slot map replayed, a second load."""
@@ -1038,7 +1140,7 @@ def xsim_power():
     return case
 
 
-RUNS = [workload, all12, flat8, overlap, starve, reload, reset_run, cfgrst, pwrdown, pwrfast, order, xsim_power]
+RUNS = [workload, all12, flat8, overlap, starve, reload, reset_run, cfgrst, pwrdown, pwrfast, order, loadcount, xsim_power]
 
 README = """\
 ..

@@ -164,7 +164,7 @@ module wdb
   // ===========================================================================
   logic                                slice_valid;
   logic [BEAT_BITS-1:0]                slice_data;
-  logic                                slice_last;
+  logic                                last_accepted;
   logic                                slice_ready;
 
   logic                                ig_valid;
@@ -208,37 +208,37 @@ module wdb
   logic [PARTS-1:0]                    clamp;
 
   wdb_inslice u_inslice (
-    .clk         (clk),
-    .rst_n       (rst_inslice_n),
-    .port_en     (port_en_in),
-    .scan_en     (scan_en),
-    .in_tdata    (in_tdata),
-    .in_tvalid   (in_tvalid),
-    .in_tlast    (in_tlast),
-    .in_tready   (in_tready),
-    .slice_valid (slice_valid),
-    .slice_data  (slice_data),
-    .slice_last  (slice_last),
-    .slice_ready (slice_ready)
+    .clk           (clk),
+    .rst_n         (rst_inslice_n),
+    .port_en       (port_en_in),
+    .scan_en       (scan_en),
+    .in_tdata      (in_tdata),
+    .in_tvalid     (in_tvalid),
+    .in_tlast      (in_tlast),
+    .in_tready     (in_tready),
+    .slice_valid   (slice_valid),
+    .slice_data    (slice_data),
+    .last_accepted (last_accepted),
+    .slice_ready   (slice_ready)
   );
 
   wdb_ingress u_ingress (
-    .clk         (clk),
-    .rst_n       (rst_ingress_n),
-    .scan_en     (scan_en),
-    .slice_data  (slice_data),
-    .slice_valid (slice_valid),
-    .slice_last  (slice_last),
-    .slice_ready (slice_ready),
-    .ig_valid    (ig_valid),
-    .ig_data     (ig_data),
-    .ig_ready    (ig_ready),
-    .rb_valid    (rb_valid),
-    .rb_we       (rb_we),
-    .rb_addr     (rb_addr),
-    .rb_wdata    (rb_wdata),
-    .rb_ready    (rb_ready),
-    .rb_rdata    (ingress_rdata)
+    .clk           (clk),
+    .rst_n         (rst_ingress_n),
+    .scan_en       (scan_en),
+    .slice_data    (slice_data),
+    .slice_valid   (slice_valid),
+    .last_accepted (last_accepted),
+    .slice_ready   (slice_ready),
+    .ig_valid      (ig_valid),
+    .ig_data       (ig_data),
+    .ig_ready      (ig_ready),
+    .rb_valid      (rb_valid),
+    .rb_we         (rb_we),
+    .rb_addr       (rb_addr),
+    .rb_wdata      (rb_wdata),
+    .rb_ready      (rb_ready),
+    .rb_rdata      (ingress_rdata)
   );
 
   wdb_split u_split (

@@ -10,7 +10,7 @@ module wdb_ingress
 
   input  logic [BEAT_BITS-1:0] slice_data,
   input  logic                 slice_valid,
-  input  logic                 slice_last,
+  input  logic                 last_accepted,
   output logic                 slice_ready,
 
   output logic                 ig_valid,
@@ -262,6 +262,8 @@ module wdb_ingress
   // ===========================================================================
   // LOAD_COUNT
   // ===========================================================================
+  // The accepted-last pulse crosses from the north strip in a cycle of its
+  // own, as the beats do
   logic        last_seen;
   logic [31:0] load_count;
   logic        count_hit;
@@ -271,7 +273,7 @@ module wdb_ingress
       last_seen  <= 1'b0;
       load_count <= '0;
     end else begin
-      last_seen  <= accept && slice_last;
+      last_seen  <= last_accepted;
       load_count <= load_count + {31'd0, last_seen};
     end
   end

@@ -16,7 +16,7 @@ module wdb_inslice
 
   output logic                 slice_valid,
   output logic [BEAT_BITS-1:0] slice_data,
-  output logic                 slice_last,
+  output logic                 last_accepted,
   input  logic                 slice_ready
 );
 
@@ -65,8 +65,8 @@ module wdb_inslice
   // whenever it is free and the skid register whenever it is empty.
   logic                 out_clk;
   logic                 skid_clk;
-  logic [BEAT_BITS:0]   out_beat;
-  logic [BEAT_BITS:0]   skid_beat;
+  logic [BEAT_BITS-1:0] out_beat;
+  logic [BEAT_BITS-1:0] skid_beat;
 
   wdb_cg u_out_cg (
     .clk       (clk),
@@ -83,17 +83,31 @@ module wdb_inslice
   );
 
   always_ff @(posedge out_clk) begin
-    out_beat <= skid_valid ? skid_beat : {in_tlast, in_tdata};
+    out_beat <= skid_valid ? skid_beat : in_tdata;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_beat <= {in_tlast, in_tdata};
+    skid_beat <= in_tdata;
   end
 
   // ===========================================================================
   // Output to the ingress buffer
   // ===========================================================================
   assign slice_valid = out_valid;
-  assign {slice_last, slice_data} = out_beat;
+  assign slice_data  = out_beat;
+
+  // ===========================================================================
+  // Load end
+  // ===========================================================================
+  // LOAD_COUNT counts a last beat when the port accepts it, not when it
+  // leaves the slice, so that beats held here while the buffer is full are
+  // counted too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_accepted <= 1'b0;
+    end else begin
+      last_accepted <= accept & in_tlast;
+    end
+  end
 
 endmodule

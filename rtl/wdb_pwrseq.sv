@@ -45,6 +45,12 @@ module wdb_pwrseq
   localparam int WAIT_CYCLES = 16;
   localparam int COUNT_BITS  = $clog2(WAIT_CYCLES);
 
+  // The partition reset passes part_rst_n, the partition's pin register and
+  // its branch registers before the units take it, so pwr_en falls one
+  // cycle after the fourth edge that follows part_reset
+  localparam int RESET_STAGES = 4;
+  localparam int AGE_BITS     = $clog2(RESET_STAGES + 1);
+
   logic [2:0]            state;
   logic                  good_sync;
   logic                  good_seen;
@@ -55,6 +61,7 @@ module wdb_pwrseq
   logic                  en_flop;
   logic                  clamp_flop;
   logic                  part_reset;
+  logic [AGE_BITS-1:0]   reset_age;
   logic                  replay_issued;
   logic [PARTS-1:0]      idle_q;
   logic                  quiet;
@@ -97,6 +104,7 @@ module wdb_pwrseq
       en_flop       <= 1'b1;
       clamp_flop    <= 1'b1;
       part_reset    <= 1'b1;
+      reset_age     <= '0;
       good_seen     <= 1'b0;
       replay_issued <= 1'b0;
       count         <= '0;
@@ -115,13 +123,15 @@ module wdb_pwrseq
       end else begin
         case (state)
           PWR_ON: begin
-            count <= '0;
+            count     <= '0;
+            reset_age <= '0;
             if (down_request) begin
               state <= PWR_DRAIN;
             end
           end
 
-          // Clamp, then reset, then drop pwr_en, one cycle apart
+          // Clamp, then reset, then drop pwr_en once every partition flop
+          // has taken the reset
           PWR_DRAIN: begin
             if (!quiet) begin
               count <= '0;
@@ -136,6 +146,9 @@ module wdb_pwrseq
               part_reset <= 1'b1;
             end
             if (part_reset) begin
+              reset_age <= reset_age + 1'b1;
+            end
+            if (reset_age == AGE_BITS'(RESET_STAGES)) begin
               en_flop <= 1'b0;
               state   <= PWR_DOWN;
             end

@@ -43,6 +43,7 @@ module wdb_tb;
   localparam int OP_TEST_MODE  = 8'h16;
   localparam int OP_RST_COVER  = 8'h17;
   localparam int OP_INGRESS    = 8'h18;
+  localparam int OP_LOAD_COUNT = 8'h19;
 
   localparam int RATE_FIGURE    = 0;
   localparam int RATE_LANES     = 1;
@@ -50,6 +51,11 @@ module wdb_tb;
 
   localparam int ACK_LIMIT   = 32;     // cfg_clk cycles to reg_ack
   localparam int POLL_LIMIT  = 20000;  // reads of one poll
+
+  // The clamps come at the earliest one edge after the multicast has let its
+  // last word go, and pwr_en falls five edges after the clamps, so the bench
+  // sees the fall at least six edges after it sees that word
+  localparam int DOWN_EDGES  = 6;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -169,6 +175,12 @@ module wdb_tb;
   int     ingress_run = 0;
   int     ingress_longest = 0;
   bit     accepted_last = 1'b0;
+  int     loads_accepted = 0;
+  longint last_accept = 0;
+
+  // Power-down order
+  longint last_word = -1;
+  logic   pwr_en_before = 1'b1;
 
   // Columns
   int     drain_min [COLS];
@@ -601,6 +613,37 @@ module wdb_tb;
     if (ingress_run > ingress_longest)
       ingress_longest = ingress_run;
     accepted_last = accepted;
+
+    // Loads for LOAD_COUNT, which rst_n clears
+    if (!rst_n)
+      loads_accepted = 0;
+    else if (accepted && in_tlast)
+      loads_accepted++;
+    if (accepted)
+      last_accept = cycle;
+  end
+
+  // ===========================================================================
+  // Power-down order
+  // ===========================================================================
+  // pwr_en falling with pwr_good still high ends a requested power-down,
+  // which must leave the partitions' units time to take their reset. The
+  // bench cannot see the clamps, so it bounds the fall from the last word
+  // delivered before it.
+  always @(posedge clk) begin
+    if (rst_n && !test_mode && pwr_en_before === 1'b1 && pwr_en === 1'b0 && pwr_good === 1'b1) begin
+      if (last_word < 0) begin
+        $display("pwr_en fell at cycle %0d, no word delivered before it", cycle);
+      end else begin
+        $display("pwr_en fell at cycle %0d, %0d edges after the last word was delivered", cycle, cycle - last_word);
+        if (cycle - last_word < DOWN_EDGES)
+          fail($sformatf("pwr_en fell %0d edges after the last word, before the partitions can be in reset (%0d)",
+                         cycle - last_word, DOWN_EDGES));
+      end
+    end
+    if (col_valid !== '0)
+      last_word = cycle;
+    pwr_en_before = pwr_en;
   end
 
   // ===========================================================================
@@ -942,6 +985,22 @@ module wdb_tb;
           if (resets_ready < a || resets_valid < b)
             fail($sformatf("rst_n must fall at least %0d times with in_tready high and %0d times with col_valid high",
                            a, b));
+        end
+        OP_LOAD_COUNT: begin
+          int          counted;
+          longint      start;
+          logic [31:0] count;
+          start = cycle;
+          do @(posedge clk); while (cycle - start < a || cycle - last_accept < a);
+          if (b[0] && !(in_tvalid === 1'b1 && in_tready === 1'b0))
+            fail("the ingress port is not holding a beat back");
+          counted = loads_accepted;
+          reg_read(REG_LOAD_COUNT, count);
+          $display("LOAD_COUNT %0d, beats accepted with in_tlast %0d", count, counted);
+          if (loads_accepted != counted)
+            fail("a beat with in_tlast was accepted during the read of LOAD_COUNT");
+          if (count !== counted)
+            fail($sformatf("LOAD_COUNT is %0d, %0d beats with in_tlast were accepted", count, counted));
         end
         OP_INGRESS: begin
           $display("ingress: %0d stalled cycles, %0d after a beat taken, longest run %0d beats",
