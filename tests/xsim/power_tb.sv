@@ -284,6 +284,66 @@ module power_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Partition resets at a requested power-down
+  // ---------------------------------------------------------------------------
+  // The units of a partition take a synchronous reset from its branch
+  // registers, so each of these must be low at the clk edge before the edge
+  // that lowers pwr_en. A fall with pwr_good low is the fault reaction and is
+  // not checked.
+  int   branch_low [RESET_BRANCHES];
+  int   branch_low_before [RESET_BRANCHES];
+  int   requested_downs = 0;
+  logic pwr_en_last = 1'bx;
+
+  initial
+    for (int i = 0; i < RESET_BRANCHES; i++) begin
+      branch_low[i] = 0;
+      branch_low_before[i] = 0;
+    end
+
+  // Consecutive edges at which each register was low
+  always @(posedge clk) begin
+    logic [RESET_BRANCHES-1:0] level;
+    level = reset_branch_levels();
+    for (int i = 0; i < RESET_BRANCHES; i++) begin
+      branch_low_before[i] = branch_low[i];
+      branch_low[i] = level[i] === 1'b0 ? branch_low[i] + 1 : 0;
+    end
+  end
+
+  always @(pwr_en) begin
+    if (pwr_en_last === 1'b1 && pwr_en === 1'b0 && pwr_good === 1'b1) begin
+      int late;
+      int fewest;
+      int most;
+      late = 0;
+      fewest = branch_low_before[0];
+      most = branch_low_before[0];
+      for (int i = 0; i < RESET_BRANCHES; i++) begin
+        fewest = branch_low_before[i] < fewest ? branch_low_before[i] : fewest;
+        most = branch_low_before[i] > most ? branch_low_before[i] : most;
+        if (branch_low_before[i] == 0 || branch_low[i] == 0)
+          late++;
+      end
+      requested_downs++;
+      $display("pwr_en fell at cycle %0d with pwr_good high: %0d partition reset registers low at %0d to %0d clk edges before the edge that lowered it",
+               cycle, RESET_BRANCHES, fewest, most);
+      if (late > 0) begin
+        fail($sformatf("%0d of %0d partition reset registers not low at the edge before the fall of pwr_en",
+                       late, RESET_BRANCHES));
+        for (int i = 0; i < RESET_BRANCHES; i++)
+          if (branch_low[i] == 0)
+            $display("  %s low at %0d clk edges before, not low at the edge that lowered pwr_en",
+                     reset_branch_label(i), branch_low_before[i]);
+          else if (branch_low_before[i] == 0)
+            $display("  %s low at 0 clk edges before, low at the edge that lowered pwr_en",
+                     reset_branch_label(i));
+      end
+    end
+    pwr_en_last = pwr_en;
+  end
+
+  // ---------------------------------------------------------------------------
   // Master codebook words
   // ---------------------------------------------------------------------------
   // Master words are written straight into the always-on SRAM models, to keep
@@ -415,6 +475,8 @@ module power_tb;
       fail($sformatf("%0d rail-off windows with %0d checked cycles, expected one", windows, window_cycles));
     if (window)
       fail("partition outputs still forced at the end");
+    if (requested_downs == 0)
+      fail("pwr_en never fell with pwr_good high, so no partition reset was checked");
     begin
       int words;
       int columns;

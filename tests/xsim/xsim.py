@@ -178,7 +178,38 @@ def master_memories(design):
     return found
 
 
-def write_probes(out, design, dec_modules):
+def reset_branches(dec_design, dec_modules):
+    """Every reset branch register of the partition as (name, path, pin,
+    inverted). A register is found as a flop instance of its RTL name, with
+    the suffix that synthesis adds, or else as a net of that name."""
+    module = dec_modules["wdb_dec"]
+    width = module.ranges.get("lane_busy")
+    lanes = 1 if width is None else abs(width[0] - width[1]) + 1
+    names = [f"g_lane_reset[{lane}].branch_q" for lane in range(lanes)] + ["pack_rst_n", "port_rst_n"]
+    found = []
+    missing = []
+    for name in names:
+        pattern = re.compile(re.escape(name) + r"(\$.*)?")
+        flops = [path for path, master in dec_design.leaves.items()
+                 if FLOP.match(master) and pattern.fullmatch(path.replace("\\", ""))]
+        if len(flops) > 1:
+            raise RunError(f"reset register {name} matches {len(flops)} flops: {', '.join(flops)}")
+        if flops:
+            ports = dec_design.leaf_ports(dec_design.leaves[flops[0]])
+            outputs = [pin for pin, (kind, _) in ports.items() if kind == "output"]
+            if outputs not in (["Q"], ["QN"]):
+                raise RunError(f"reset register {name}: flop {flops[0]} has outputs {outputs}")
+            found.append((name, flops[0], outputs[0], outputs[0] == "QN"))
+        elif name in module.ranges and module.ranges[name] is None:
+            found.append((name, None, name, False))
+        else:
+            missing.append(name)
+    if missing:
+        raise RunError("reset registers not found in the partition netlist: " + ", ".join(missing))
+    return found
+
+
+def write_probes(out, design, dec_modules, dec_design):
     def top_path(path):
         return verilog_path(path, design.modules, "wdb")
 
@@ -190,6 +221,7 @@ def write_probes(out, design, dec_modules):
     clamps = clamp_cells(design, partitions, outputs)
     memories = partition_memories(dec_modules)
     masters = master_memories(design)
+    branches = reset_branches(dec_design, dec_modules)
     if not memories:
         raise RunError("no SRAM instance found in the partition netlist")
     lines = ["// Written by tests/xsim/xsim.py from the netlists of this run"]
@@ -257,13 +289,36 @@ def write_probes(out, design, dec_modules):
             lines.append(f"  {ref}.rd_out = 'x;")
     lines.append("endtask")
 
+    # Reset branch registers, high while out of reset
+    lines.append(f"localparam int RESET_BRANCHES = {len(branches) * len(partitions)};")
+    lines.append("function automatic logic [RESET_BRANCHES-1:0] reset_branch_levels();")
+    lines.append("  logic [RESET_BRANCHES-1:0] level;")
+    labels = []
+    for inst in partitions:
+        instance = inst.replace("\\", "")
+        for name, path, pin, inverted in branches:
+            inner = nl.verilog_name(pin) if path is None else f"{dec_path(path)}.{pin}"
+            ref = f"dut.{top_path(inst)}.{inner}"
+            lines.append(f"  level[{len(labels)}] = {'~' if inverted else ''}{ref};")
+            labels.append(f"{instance} {name}")
+    lines.append("  return level;")
+    lines.append("endfunction")
+    lines.append("function automatic string reset_branch_label(input int index);")
+    lines.append("  case (index)")
+    for index, label in enumerate(labels):
+        lines.append(f"    {index}: return \"{label}\";")
+    lines.append("    default: return \"\";")
+    lines.append("  endcase")
+    lines.append("endfunction")
+
     # Master codebook words
     lines.append("task automatic master_write(input int addr, input logic [63:0] word);")
     lines.append(f"  if (addr < 256) dut.{top_path(masters[0])}.mem[addr] = word;")
     lines.append(f"  else dut.{top_path(masters[1])}.mem[addr - 256] = word;")
     lines.append("endtask")
     out.write_text("\n".join(lines) + "\n")
-    return len(flops), bits * len(partitions), len(memories) * len(partitions)
+    return (len(flops), bits * len(partitions), len(memories) * len(partitions),
+            len(branches) * len(partitions))
 
 
 # =============================================================================
@@ -291,9 +346,9 @@ def run(args):
     masters = set(design.leaves.values()) | set(dec_design.leaves.values())
     masters.discard("wdb_dec")
     write_vt_wrappers(masters, kit, work / "vt_cells.v")
-    flops, outputs, memories = write_probes(work / "probes.svh", design, dec_modules)
+    flops, outputs, memories, branches = write_probes(work / "probes.svh", design, dec_modules, dec_design)
     print(f"xsim {args.bench}: {flops} top flops, {outputs} partition outputs, "
-          f"{memories} partition SRAMs, {len(design.leaves)} top and "
+          f"{memories} partition SRAMs, {branches} partition reset registers, {len(design.leaves)} top and "
           f"{len(dec_design.leaves)} partition cells ({time.time() - started:.0f} s)")
 
     # Compile
