@@ -39,7 +39,8 @@ flow_checks() {
     step wdb_dec_place make ci-place
     step wdb_dec_plan make check-plan
     step wdb_dec_plan_selftest make check-plan-selftest
-    step wdb_dec_scan_sim make scan-sim-dec
+    # The placed partition here; make signoff simulates the final databases
+    step wdb_dec_scan_sim make scan-sim-dec SCAN_DEC_ODB=build/wdb_dec/place.odb
     step signoff_wdb_dec_early signoff_partial signoff/wdb_dec.toml --early build/wdb_dec/place.odb --out "$out/early/wdb_dec"
     step wdb_synth make build/wdb/partition/wdb_dec.lef wdb-synth
     step signoff_wdb_early signoff_partial signoff/wdb.toml --early build/wdb/results/asap7/wdb/base/1_2_yosys.v -D dec_views=build/wdb/partition --out "$out/early/wdb"

@@ -220,8 +220,10 @@ def cell_model(cell):
     return "\n".join(lines) + "\n"
 
 
-def read_library(cell_names, lib_dir):
-    """Liberty data of the named kit cells; raise on any cell not found."""
+def read_library(cell_names, lib_dir, physical=()):
+    """Liberty data of the named kit cells; raise on any cell not found.
+    Cells named in physical (fillers, taps, decaps) have no Liberty entry and
+    get a model without pins."""
     vts = set()
     for name in cell_names:
         match = CELL_NAME.match(name)
@@ -231,6 +233,8 @@ def read_library(cell_names, lib_dir):
     cells = {}
     for library in library_files(lib_dir, vts):
         cells.update(read_cells(library, set(cell_names) - set(cells)))
+    for name in set(physical) - set(cells):
+        cells[name] = {"name": name, "pins": {}, "ff": [], "latch": [], "icg": False}
     missing = sorted(set(cell_names) - set(cells))
     if missing:
         raise ModelError(f"no Liberty cell for {', '.join(missing)}")
@@ -239,6 +243,21 @@ def read_library(cell_names, lib_dir):
 
 def is_sequential(cell):
     return bool(cell and (cell["ff"] or cell["latch"]))
+
+
+def pass_through(cell):
+    """Input pin and inversion (0 or 1) of a buffer or inverter, or None.
+    The function decides, not the name, so that delay cells and clock
+    inverters count as well."""
+    if not cell or cell["ff"] or cell["latch"] or cell["icg"]:
+        return None
+    inputs = [p for p, a in cell["pins"].items() if a.get("direction") == "input"]
+    outputs = [p for p, a in cell["pins"].items() if a.get("direction") == "output"]
+    if len(inputs) != 1 or len(outputs) != 1:
+        return None
+    function = re.sub(r"[\s()]", "", cell["pins"][outputs[0]].get("function", ""))
+    inversion = {inputs[0]: 0, "!" + inputs[0]: 1, inputs[0] + "'": 1}.get(function)
+    return None if inversion is None else (inputs[0], inversion)
 
 
 def pin_directions(cell):

@@ -20,8 +20,6 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 SRAM_MODELS = sorted((ROOT / "tb" / "models").glob("fakeram*.v"))
 SCAN_FLOP = re.compile(r"^SDFH")
-PASS_CELL = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
 CLAMP_CELL = re.compile(r"^(AND2|OR2)x")
 BENCH_SIGNALS = {"clk", "cfg_clk", "rst_n", "cfg_rst_n", "scan_en", "test_mode",
@@ -214,10 +212,12 @@ def port_bits(module, port):
 # Connectivity
 # =============================================================================
 class Graph:
-    """Drivers and loads of every net bit of one module."""
+    """Drivers and loads of every net bit of one module. passes gives the
+    input pin and inversion of each buffer and inverter cell."""
 
-    def __init__(self, module, directions):
+    def __init__(self, module, directions, passes):
         self.module = module
+        self.passes = passes
         self.driver = {}
         self.loads = {}
         self.instances = {i.plain: i for i in module.instances}
@@ -245,9 +245,10 @@ class Graph:
                     else:
                         self.loads.setdefault(bit, []).append(("pin",) + reference)
 
-    def source(self, bit, through_clock_gates=False):
+    def source(self, bit, through_clock_gates=False, passed=None):
         """The port or cell pin behind a net bit, through buffers, inverters
-        and assigns, with the number of inversions on the way."""
+        and assigns, with the number of inversions on the way. The buffers
+        and inverters met are added to passed."""
         inversions = 0
         for _ in range(10000):
             if bit.startswith("1'b"):
@@ -261,10 +262,15 @@ class Graph:
                 bit = driver[1]
                 continue
             instance = driver[1]
-            if PASS_CELL.match(instance.cell) or INVERTER.match(instance.cell):
-                if INVERTER.match(instance.cell):
-                    inversions += 1
-                bit = instance.pins["A"][0]
+            through = self.passes.get(instance.cell)
+            if through is not None:
+                bits = instance.pins.get(through[0]) or []
+                if not bits:
+                    return ("undriven", f"{instance.plain}/{through[0]}"), inversions
+                inversions += through[1]
+                if passed is not None:
+                    passed.append(instance)
+                bit = bits[0]
                 continue
             if through_clock_gates and CLOCK_GATE.match(instance.cell):
                 bit = instance.pins["CLK"][0]
@@ -311,8 +317,14 @@ def read_chain_report(path):
 # =============================================================================
 # Structure against the report
 # =============================================================================
+def pin_bit(instance, pin):
+    """The net bit on a pin; an open pin reads as an undriven net."""
+    bits = instance.pins.get(pin) or [f"open {instance.plain}/{pin}"]
+    return bits[0]
+
+
 def clock_root(graph, instance, pin="CLK"):
-    source, _ = graph.source(instance.pins[pin][0], through_clock_gates=True)
+    source, _ = graph.source(pin_bit(instance, pin), through_clock_gates=True)
     return source[1] if source[0] == "port" else describe(source)
 
 
@@ -332,9 +344,10 @@ def check_chain_structure(graph, chain):
         return faults, [], 0
 
     inversions = 0
+    passed = []
     previous = ("port", chain["in"])
     for flop in flops:
-        source, flips = graph.source(flop.pins["SI"][0])
+        source, flips = graph.source(pin_bit(flop, "SI"), passed=passed)
         inversions += flips
         if source[0] == "port" and previous[0] == "port":
             linked = source[1] == previous[1]
@@ -343,12 +356,13 @@ def check_chain_structure(graph, chain):
         if not linked:
             faults.append(f"SI of {flop.plain} comes from {describe(source)}, not from "
                           f"{describe(previous) if previous[0] == 'port' else previous[1].plain + '/QN'}")
-        enable, _ = graph.source(flop.pins["SE"][0])
+        enable, _ = graph.source(pin_bit(flop, "SE"))
         if enable[:2] != ("port", "scan_en"):
             faults.append(f"SE of {flop.plain} comes from {describe(enable)}")
         previous = ("pin", flop, "QN")
-    source, flips = graph.source(chain["out"])
+    source, flips = graph.source(chain["out"], passed=passed)
     inversions += flips
+    chain["buffers"] = len(passed)
     if not (source[0] == "pin" and source[1] is flops[-1] and source[2] == "QN"):
         faults.append(f"{chain['out']} comes from {describe(source)}, not from {flops[-1].plain}/QN")
     if (len(flops) + inversions) % 2 != chain["inverting"]:
@@ -382,22 +396,24 @@ def partition_chain(graph, port_index, dec_chains):
     """The partition chain between scan_in[i] and scan_out[i] of the top,
     through the clamp on its output."""
     faults = []
-    out_source, out_flips = graph.source(f"scan_out[{port_index}]")
+    passed = []
+    out_source, out_flips = graph.source(f"scan_out[{port_index}]", passed=passed)
     if out_source[0] != "pin" or not CLAMP_CELL.match(out_source[1].cell):
         return None, [f"scan_out[{port_index}] comes from {describe(out_source)}, not from a clamp"], None
     clamp = out_source[1]
-    dec_source, dec_flips = graph.source(clamp.pins["A"][0])
+    dec_source, dec_flips = graph.source(pin_bit(clamp, "A"), passed=passed)
     if dec_source[0] != "pin" or dec_source[1].cell != "wdb_dec" or dec_source[2] != "scan_out":
         return None, [f"clamp {clamp.plain} reads {describe(dec_source)}, not a partition scan output"], None
     partition, chain_index = dec_source[1], dec_source[3]
     scan_in = partition.pins["scan_in"]
-    in_source, in_flips = graph.source(scan_in[len(scan_in) - 1 - chain_index])
+    in_source, in_flips = graph.source(scan_in[len(scan_in) - 1 - chain_index], passed=passed)
     if in_source[:2] != ("port", f"scan_in[{port_index}]"):
         faults.append(f"{partition.plain}/scan_in[{chain_index}] comes from {describe(in_source)}")
     chain = dict(dec_chains[chain_index])
     inversions = out_flips + dec_flips + in_flips
     chain.update({"in": f"scan_in[{port_index}]", "out": f"scan_out[{port_index}]",
                   "inverting": (chain["length"] + inversions) % 2 == 1,
+                  "buffers": chain.get("buffers", 0) + len(passed),
                   "partition": f"{partition.plain} chain {chain_index}"})
     if inversions:
         faults.append(f"{inversions} inverters between the partition and the top ports")
@@ -616,11 +632,19 @@ class Level:
         if self.top is None:
             raise CheckError(f"netlist has no module {args.level}")
 
+        # Kit cells; those with no pin connected anywhere are physical only
         kit_cells = set()
+        connected = set()
         for module in modules.values():
-            kit_cells |= {i.cell for i in module.instances
-                          if i.cell not in modules and not i.cell.startswith("fakeram")}
-        self.library = cell_models.read_library(kit_cells, args.lib_dir)
+            for instance in module.instances:
+                if instance.cell in modules or instance.cell.startswith("fakeram"):
+                    continue
+                kit_cells.add(instance.cell)
+                if any(instance.pins.values()):
+                    connected.add(instance.cell)
+        self.library = cell_models.read_library(kit_cells, args.lib_dir, kit_cells - connected)
+        passes = {name: cell_models.pass_through(cell) for name, cell in self.library.items()}
+        passes = {name: through for name, through in passes.items() if through is not None}
         directions = {name: cell_models.pin_directions(cell) for name, cell in self.library.items()}
         directions.update(sram_directions())
         for module in modules.values():
@@ -631,14 +655,14 @@ class Level:
         self.clamps = []
         dec_chains = None
         if "wdb_dec" in modules:
-            dec_graph = Graph(modules["wdb_dec"], directions)
+            dec_graph = Graph(modules["wdb_dec"], directions, passes)
             dec_chains = read_chain_report(args.dec_chains if args.level == "wdb" else args.chains[0])
             self.check_reported(dec_graph, dec_chains, "partition")
             ports = sorted(port_bits(modules["wdb_dec"], "scan_in"), key=lambda b: int(b[8:-1]))
             if [c["in"] for c in dec_chains] != ports:
                 self.faults.append("the partition report does not give each scan_in bit one chain, in order")
 
-        self.graph = Graph(self.top, directions)
+        self.graph = Graph(self.top, directions, passes)
         if "scan_in" not in self.top.directions or "scan_out" not in self.top.directions:
             raise CheckError(f"{self.top.name} has no scan_in or scan_out port")
         count = len(port_bits(self.top, "scan_in"))
@@ -804,7 +828,7 @@ def run_check(args, netlists, work, swap=None, test_mode_off=False):
 
     # Chains
     print()
-    print(f"{'chain':<13} {'length':>6}  {'polarity':<13} {'clock':<8} {'checked':>7}  result")
+    print(f"{'chain':<13} {'length':>6} {'buffers':>7}  {'polarity':<13} {'clock':<8} {'checked':>7}  result")
     results = []
     for index, chain in enumerate(chains):
         observed = [s[0][index] for s in samples]
@@ -825,7 +849,8 @@ def run_check(args, netlists, work, swap=None, test_mode_off=False):
             faults.append("not simulated")
         results.append(faults)
         polarity = "inverting" if chain["inverting"] else "non-inverting"
-        print(f"{chain['out']:<13} {chain['length']:>6}  {polarity:<13} {chain['domain']:<8} {checked:>7}  "
+        print(f"{chain['out']:<13} {chain['length']:>6} {chain.get('buffers', 0):>7}  {polarity:<13} "
+              f"{chain['domain']:<8} {checked:>7}  "
               f"{'FAIL' if faults else 'PASS'}{'  ' + chain['partition'] if 'partition' in chain else ''}")
         for fault in faults[:6]:
             print(f"    {fault}")
