@@ -854,9 +854,17 @@ clk cycle. The interface forbids a ``CB_LEN`` write to a codebook while a
 reload or the wake's replay copies it, so no test that keeps the interface can
 place that meeting.
 
+The testbench sees the ports only. Its bound on a requested power-down, that
+``pwr_en`` falls at least six edges after the last word delivered, also held
+on the sequencer that lowered ``pwr_en`` one edge after the clamps, since the
+drain waits for 16 quiet cycles before it sets them. The order of the
+power-down is checked in the Icarus power run, below.
+
 Icarus runs the four-state checks: no control output unknown after reset, and
-a power-down and wake with the partition outputs forced unknown. A scan shift
-simulation flushes every chain. The clamp proof script runs on the final
+a power-down and wake with the partition outputs forced unknown, in which every
+partition's lane, packer and port reset registers must be low at the edge
+before the one that lowers ``pwr_en``. A scan shift simulation flushes every
+chain of each level's final database. The clamp proof script runs on the final
 netlist.
 
 11 Sign-off layout

@@ -629,7 +629,10 @@ module wdb_tb;
   // pwr_en falling with pwr_good still high ends a requested power-down,
   // which must leave the partitions' units time to take their reset. The
   // bench cannot see the clamps, so it bounds the fall from the last word
-  // delivered before it.
+  // delivered before it. The bound is weak: it also held on the sequencer
+  // that lowered pwr_en one edge after the clamps, since the drain waits for
+  // 16 quiet cycles first. The four-state power run checks the partitions'
+  // reset registers at the fall.
   always @(posedge clk) begin
     if (rst_n && !test_mode && pwr_en_before === 1'b1 && pwr_en === 1'b0 && pwr_good === 1'b1) begin
       if (last_word < 0) begin

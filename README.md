@@ -72,8 +72,7 @@ closing ECO, and its check passes (`wdb_handoff_5`, 37 views).
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures come from commit `e801815`
-(databases built at `d6d092f`): `make signoff` in a fresh clone
+Release 1.0 is commit `e801815` (databases built at `d6d092f`): `make signoff` in a fresh clone
 (`runs/release_1.rst`) gave `SIGNOFF PASS` for the partition
 (`wdb_dec_signoff_11`) and for the top (`wdb_signoff_6`), and `signoff run
 signoff/NAME.toml --release` gave `SIGNOFF PASS` at each level
@@ -176,6 +175,8 @@ after the freeze:
 | The register slice ends in its output register: the port's beat goes through one two-input mux (skid or port) into it, and the wire south starts at its flops | `wdb_route_7`: with global-route parasitics the slice's skid flag, fanned out to 257 skid-mux selects and then over 180 um of wire to the band, missed setup by 302.1 ps |
 | The clk-side held register request (`rb_we`, `rb_addr`, `rb_wdata`) of the register crossing is reset | Four-state reset run on the top netlist of the slice change: synthesis factored the power control write decode so that the never-loaded `rb_wdata[0]` made `pwr_en` unknown from the cycle the sequencer reached ON (cycle 205), with `rb_valid` low; with the reset, the reset and power runs and the clamp proof pass on that netlist |
 | Top flops keep the RTL polarity (flow setting, no RTL change) | `wdb_signoff_1`: the comparison with the RTL failed on 6,952 register next states stored inverted |
+| `LOAD_COUNT` counts a beat with `in_tlast` at the port's acceptance: the ingress slice registers `in_tvalid & in_tready & in_tlast` into a one-bit pulse that feeds the counter | Testbench case `loadcount`: with the partitions off and the buffer full, two accepted last beats waited in the slice's output and skid registers and were not counted (261 of 263), since the counter added the buffer's acceptance from the slice |
+| The sequencer holds DRAIN until the partition reset has reached the partitions' units: `pwr_en` falls five cycles after the clamps are set, where it fell one cycle after | `pwr_en` fell at the edge at which the reset reached the partition pins, three cycles before the lanes, packer and output registers took it, while *WDB integration notes*, section 4.2, lets the rail drop once `pwr_en` falls; the four-state power run now checks the partitions' reset registers at each fall of `pwr_en` |
 
 ## Tools
 
@@ -194,7 +195,7 @@ and Python 3, and ImageMagick for the run pictures (`make layout-pictures`).
 | `make wdb-synth` ... `wdb-cts`, `wdb-route`, `wdb-final`, `wdb-gds` | Top flow stages, laid out on the partition's routed views (`WDB_VIEWS=early` for views from its clock-tree database) |
 | `make signoff` | Both levels to GDS, then `signoff run` at each level and every own check; fails if any step fails |
 | `make check-plan` | Placed partition against its floorplan and scan targets |
-| `make scan-sim-dec`, `scan-sim-wdb` | Scan shift simulation of every chain |
+| `make scan-sim-dec`, `scan-sim-wdb` | Scan shift simulation of every chain of each level's final database, after its closing ECO (`make ci` simulates the placed partition: `SCAN_DEC_ODB=build/wdb_dec/place.odb`) |
 | `make xsim-reset`, `xsim-power`, `clamp-proof` | Four-state Icarus runs and the clamp proof on the netlists |
 | `make own-checks-dec`, `own-checks-wdb`, `flat-timing` | Utilization, SLVT share, channels, partition row and clock tree; flat timing of the whole block |
 | `python3 model/gen_cases.py` | Regenerates the testbench cases in `tests/cases` |
