@@ -19,11 +19,24 @@ edge.
 
 ## Status
 
-Both levels pass the sign-off command; the top still misses two of its own
-clock-tree limits, so the block is **not yet signed off as a whole**.
+The RTL changed at `4964d1e`: `LOAD_COUNT` counts a last beat at the port's
+acceptance, and the sequencer lowers `pwr_en` only after the partition reset
+has reached the partitions' units (table of changes below). The block at the
+head RTL is **not signed off**: the top of the revised RTL is laid out anew
+as `wdb_route_16` (`runs/wdb_route_16.rst`), which is routed, but its closing
+ECO, GDS, sign-off run and own scripts had not finished when this was
+written. Until they pass, the top's figures below are those of
+`wdb_route_15`, the layout of the RTL before `4964d1e`. The tree of
+`wdb_route_16` came out later than that of `wdb_route_15` (latest sink
+669.7 ps after the balance, against 562.5 ps), so the top's own clock
+limits miss by more there.
 
-The partition's sign-off run `wdb_dec_signoff_10` is `SIGNOFF PASS` (28
-checks, on its GDS and the head RTL), on the database of its closing ECO
+The partition's RTL did not change. Rebuilt from an empty build folder, it
+gave the database of `wdb_dec_eco_4` figure for figure, and its sign-off
+run `wdb_dec_signoff_13` on the head RTL is `SIGNOFF PASS` (28 checks);
+every own check and the scan shift simulation of its final database (4
+chains) pass. Before that, the partition's sign-off run `wdb_dec_signoff_10`
+was `SIGNOFF PASS` (28 checks), on the database of its closing ECO
 (`wdb_dec_eco_4`), which swapped the threshold-voltage flavor of 36 cells
 of the routed `wdb_dec_route_6` and changed no wire: setup +39.5 ps at SS,
 hold +4.1 ps at FF, routing, LVS, DRC, clocks and IR drop (0.65%) pass, and
@@ -31,7 +44,8 @@ every own check passes (local skew 43.9 ps). Its GDS was written again in
 each top build since (same swaps and netlist, new date records), and each
 time has its own run (`wdb_dec_signoff_8` to `_10`, same figures).
 
-The top's final database is `wdb_route_15`: the layout of `wdb_route_13`
+The top's last signed-off database, of the RTL before `4964d1e`, is
+`wdb_route_15`: the layout of `wdb_route_13`
 under the closing ECO, which now starts by balancing the clock tree. The
 builder had left whole branches of the register tree late, and 2,529 pairs
 of the local-skew measure over 50 ps all over the band (`wdb_clock_2`), not
@@ -45,8 +59,9 @@ ps at SS, TT and FF against 50, LVS clean, DRC, IR drop (0.81% VDD, 1.27%
 VDD_DEC, 0.89% VSS against 1.4%), equivalence, crossings, gate-level
 simulation, the macros' views, the bench, coverage and mutants. Flat
 timing of both final netlists meets setup (+14.4 ps) and hold (+4.1 ps) in
-every mode, and the scan shift simulation (21 chains), both four-state runs
-and the clamp proof pass on them. `make signoff` in a fresh clone of
+every mode, and both four-state runs and the clamp proof pass on them; the
+scan shift simulation (21 chains) passed on the placed databases, not on
+these, since `make signoff` did not then name the final ones. `make signoff` in a fresh clone of
 `af70d29` gave `SIGNOFF PASS` at both levels (`wdb_dec_signoff_12`,
 `wdb_signoff_8`), passed every other step, and failed only on the top's own
 clock check below (`runs/make_signoff_2.rst`).
@@ -54,6 +69,9 @@ clock check below (`runs/make_signoff_2.rst`).
 What remains open, in `signoff/pending` with its figure and the attempts
 on it:
 
+- the sign-off of the top of the head RTL (`wdb_route_16`): its closing
+  ECO, GDS, sign-off run, flat timing, scan shift simulation of the final
+  databases, four-state runs on the final netlists and its hand-off views;
 - the top's own clock-tree limits: insertion 562.2 ps (limit 550; mean
   523.8 ps) and local skew 62.0 ps (limit 50; 191 pairs over 50 ps, 161 of
   them in the codebook store and between it and the register crossing),
@@ -65,7 +83,8 @@ on it:
   and a repeater drives 117 um of wire to the west end's leaves. Four
   attempts are on record (`wdb_cts_5`, `wdb_route_13`, `wdb_route_14`,
   `wdb_route_15`); the next is a tree whose branches keep to one side of
-  the SRAM column, in a new layout.
+  the SRAM column, in a new layout. On `wdb_route_16` the balance left the
+  latest sink at 669.7 ps.
 
 `make handoff` builds every view from `wdb_route_15` and the partition's
 closing ECO, and its check passes (`wdb_handoff_5`, 37 views).
@@ -122,14 +141,15 @@ them are estimates.
 | Utilization, partition | about 52% | 50.5% | own checks, `wdb_dec_eco_4` |
 | Channels, partition row | at most 12 um, north half | 9.99 um widest; partitions' south edges 0.95 um above the midline | own checks |
 | Clock tree (own limits) | insertion 400/550 ps, skew 100 ps, local skew 50 ps | partition 307.4 / 63.6 / 43.9 ps after the closing ECO (56.4 ps local skew on `wdb_dec_route_6` before it); top 562.2 (mean 523.8) / 65.9 / 62.0 ps (insertion and local skew miss, at the master codebook SRAM's clock pin; 599.8 / 89.6 / 77.9 in `wdb_route_14`) | own checks, `wdb_dec_eco_4`, `wdb_route_15` |
-| Scan shift | every chain flushed, `pwr_en` high, clamps open | 21 chains of the block pass | `make scan-sim-wdb` on `wdb_route_15` |
+| Scan shift | every chain flushed, `pwr_en` high, clamps open | 21 chains of the block pass on the placed databases of `wdb_route_15` (not simulated on its final databases); 4 chains of the partition's final database pass | `make scan-sim-wdb` on `wdb_route_15`; `make scan-sim-dec` on `wdb_dec_signoff_13`'s database |
 | Clamp proof, four-state reset and power runs | one clamp per output; nothing unknown past the clamps | pass on the final netlists of both levels | `make clamp-proof xsim-reset xsim-power` on `wdb_route_15` |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `wdb_dec_signoff_1`, `wdb_signoff_1` |
 | Coverage | 90% lines and branches | pass at both levels | as above |
 
-Own checks, flat timing, the scan shift simulation and the four-state runs
-were run with the settings that `make signoff` gives them, on the final
-databases of `wdb_route_15` and the partition's closing ECO (`wdb_dec_eco_4`).
+Own checks, flat timing and the four-state runs were run with the settings
+that `make signoff` gives them, on the final databases of `wdb_route_15` and
+the partition's closing ECO (`wdb_dec_eco_4`); the scan shift simulation of
+`wdb_route_15` read the placed databases.
 Mutants and coverage of the revised RTL pass.
 
 The closing ECO (`make dec-eco`, `flow/common/eco.tcl`) swaps cells between
