@@ -908,9 +908,13 @@ the views of ``wdb_handoff_3`` (``wdb_route_13``, 37 views) and of
 10 Open items
 =============
 
-The block is not signed off as a whole: both levels pass the sign-off
-command, and the top misses two of its own clock-tree limits. The views of
-``wdb_handoff_5`` come from the top's database of ``wdb_route_15`` (the
+The block at the head RTL is not signed off. The RTL changed at
+``4964d1e`` (``LOAD_COUNT`` at the port's acceptance, and ``pwr_en`` after
+the partition reset, section 4.2), and the top's layout of the revised RTL,
+``wdb_route_16``, has not passed sign-off (README, status); its hand-off
+views were not built. The views of ``wdb_handoff_5``, described here, are of
+the RTL before that change: the ``LOAD_COUNT`` and ``pwr_en`` behaviour of
+their netlist is the one that the change corrected. They come from the top's database of ``wdb_route_15`` (the
 layout of ``wdb_route_13`` after a closing ECO that also balances the
 clock tree) and the partition's database of ``wdb_dec_eco_4``. The
 partition passes sign-off on them (``wdb_dec_signoff_10``, ``SIGNOFF

@@ -56,6 +56,41 @@ Stages
      - 4 slew misses, worst ``wire6250/A`` 0.389 ns; 57,654 cells with
        taps and fill, 8,390 um2
 
+Closing ECO
+===========
+
+.. list-table:: wdb_route_16's ECO by phase
+   :header-rows: 1
+
+   * - Phase
+     - Result
+   * - balance (SS, functional mode)
+     - 499.1 to 732.0 ps (6,737 sinks over 545 ps) to 499.3 to 669.7 ps
+       (212 over) in seven rounds, then no tree cell left to swap
+   * - clock (SS, functional mode)
+     - local skew 162.8 ps on clk, 3,308 pairs over 44 ps; no swap
+   * - port, func SS, TT, FF and off SS
+     - func SS: mean 531.8 ps, worst 59.3 ps from it (limit 40), 42 late;
+       no clock cell left to swap
+   * - timing (SS and FF)
+     - slew: 4 pins over, 6 drivers faster, 3 left (``wire6250/A``,
+       ``wire6300/A``, ``wire6416/A``); spacing rule on 8 nets over
+       305 ps; setup -14.04 to +6.98 ps with 14 cells faster; 1 hold miss
+       cured with 2 cells slower; 20 cells in another flavor
+   * - route
+     - 3 marker nets and the 8 spaced nets routed again; detailed routing
+       stopped 15 minutes in on a pin without an access point (DRT-1231)
+       of an untouched net, ``u_cbstore/g_book\[13\].g_len\[3\].count_q\[8\]$_DFF_P_/D``.
+       The phase's handler of DRT-1231 looked the pin up with its escapes
+       removed and did not find it, so the stage failed and no final
+       database, GDS or sign-off run followed
+
+The handler now looks the pin up as the router prints it, then without
+escapes (``flow/common/eco.tcl``); on this database the printed name finds
+the pin and the plain one does not. A trial of the route phase with that
+handler, on a copy of the timing phase's database in a scratch variant,
+was started at the end of the session that made this record.
+
 Clock tree
 ==========
 
@@ -71,5 +106,33 @@ clock pin (629.1 ps). The clock phase then read a local skew of 162.8 ps
 on clk (3,308 pairs over 44 ps) and found no clock cell to swap. The tree
 of this placement is therefore further from the own clock limits than
 that of ``wdb_route_15``. The late sinks hang under the codebook store
-branch that ``wdb_clock_2`` analysed on ``wdb_route_14``; this run's tree
-was not analysed further, and no change to the tree was made.
+branch that ``wdb_clock_2`` analysed on ``wdb_route_14``.
+
+The port phase then read the port registers of clk at a mean of 531.8 ps
+at SS, the worst 59.3 ps from it (42 registers late by over 40 ps), and
+found no clock cell left to swap. Sign-off holds these registers within
+50 ps of their mean, so this database is expected to miss that limit.
+
+The late port registers are ``u_mcast/col_word[0]`` and
+``grant_word[1]`` bits near (220, 12) um. Their clock path, read on the
+ECO's clock database with the routed parasitics in one OpenROAD session
+(``report_checks -path_delay min -format full_clock_expanded`` at SS,
+functional constraints, as the late-derated capture clock of a hold
+check), spends 133.9 ps from the output of
+``clkbuf_5_18__f_band_delay_3_regs`` to the output of its load
+``clkbuf_leaf_234_band_delay_3_regs``, where the other stages of that
+path take 22 to 64 ps. That level-5 buffer stands at (289, 8) um and drives 12 leaf
+buffers, all between x = 210 and 261 um, with 208.7 um of routed wire
+(50.6 fF). The codebook store's level-5 buffer
+``clkbuf_5_24__f_band_delay_3_regs`` at (268, 52) um likewise drives
+leaves at x = 222 to 229 um with 168.2 um of wire, and its leaf
+``clkbuf_leaf_219_band_delay_3_regs`` at (229, 74) um drives the master
+SRAM's clock pin and a far-sink buffer at (269, 50) um with 148.1 um. In
+each case the tree builder's branch point lies east of the column of
+SRAMs at the band's center and the leaves it feeds lie west of it, so the
+wide net crosses the column. The fix to try at the next layout is a step
+after the tree that moves each tree buffer whose loads lie on one side of
+it to the loads' centroid, so that the single-load input wire grows and
+the many-load output net shrinks, and to judge it by the routed latency at
+global route. It was not tried in this run.
+

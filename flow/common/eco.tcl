@@ -482,7 +482,12 @@ proc eco_route_phase {} {
     if {![regexp {Pin (\S+) does not have access point} $text -> pin] || $attempt >= 12} {
       error "eco.tcl: route: $message"
     }
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    # The router prints the name as the database holds it, with the escapes
+    # of a bracketed register name; a plain name is tried after it
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
     if {$iterm eq "NULL"} {
       error "eco.tcl: route: no pin $pin"
     }

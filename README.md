@@ -24,12 +24,16 @@ acceptance, and the sequencer lowers `pwr_en` only after the partition reset
 has reached the partitions' units (table of changes below). The block at the
 head RTL is **not signed off**: the top of the revised RTL is laid out anew
 as `wdb_route_16` (`runs/wdb_route_16.rst`), which is routed, but its closing
-ECO, GDS, sign-off run and own scripts had not finished when this was
-written. Until they pass, the top's figures below are those of
-`wdb_route_15`, the layout of the RTL before `4964d1e`. The tree of
-`wdb_route_16` came out later than that of `wdb_route_15` (latest sink
-669.7 ps after the balance, against 562.5 ps), so the top's own clock
-limits miss by more there.
+ECO stopped in its route phase (a pin without an access point that the
+phase's handler did not find by its name; fixed, not yet rerun), so it has
+no final database, GDS or sign-off run. Until they pass, the top's figures
+below are those of `wdb_route_15`, the layout of the RTL before `4964d1e`.
+The tree of `wdb_route_16` came out later than that of `wdb_route_15`
+(latest sink 669.7 ps after the balance, against 562.5 ps): level-5 tree
+buffers east of the SRAM column drive leaves west of it over up to 209 um
+of wire, and the port registers of clk stand 59.3 ps from their mean at
+SS, over the sign-off limit of 50. The top needs a new tree (a step that
+moves such buffers to their loads) before its sign-off.
 
 The partition's RTL did not change. Rebuilt from an empty build folder, it
 gave the database of `wdb_dec_eco_4` figure for figure, and its sign-off
@@ -69,9 +73,11 @@ clock check below (`runs/make_signoff_2.rst`).
 What remains open, in `signoff/pending` with its figure and the attempts
 on it:
 
-- the sign-off of the top of the head RTL (`wdb_route_16`): its closing
-  ECO, GDS, sign-off run, flat timing, scan shift simulation of the final
-  databases, four-state runs on the final netlists and its hand-off views;
+- the sign-off of the top of the head RTL: a tree that keeps the port
+  registers of clk within 50 ps of their mean, then its closing ECO, GDS,
+  sign-off run, flat timing, scan shift simulation of the final
+  databases, four-state runs on the final netlists and its hand-off views
+  (`wdb_route_16` reached the ECO);
 - the top's own clock-tree limits: insertion 562.2 ps (limit 550; mean
   523.8 ps) and local skew 62.0 ps (limit 50; 191 pairs over 50 ps, 161 of
   them in the codebook store and between it and the register crossing),
