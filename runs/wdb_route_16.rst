@@ -130,9 +130,40 @@ leaves at x = 222 to 229 um with 168.2 um of wire, and its leaf
 SRAM's clock pin and a far-sink buffer at (269, 50) um with 148.1 um. In
 each case the tree builder's branch point lies east of the column of
 SRAMs at the band's center and the leaves it feeds lie west of it, so the
-wide net crosses the column. The fix to try at the next layout is a step
-after the tree that moves each tree buffer whose loads lie on one side of
-it to the loads' centroid, so that the single-load input wire grows and
-the many-load output net shrinks, and to judge it by the routed latency at
-global route. It was not tried in this run.
+wide net crosses the column.
+
+A trial in a scratch folder, from uncommitted scripts, tested the obvious
+remedy on the tree database (``4_1_cts.odb``): every ``clkbuf_*`` tree
+buffer standing over 10 um outside the box of its loads was moved to the
+box's center and legalized (6 buffers, ``clkbuf_5_18__f`` from (288.8,
+8.4) to (235.3, 14.0) um among them), and the same database was measured
+without the move. Both were then routed globally with the flow's layer
+settings, and the latencies of the 8,613 clk sinks (partitions aside) read
+at SS from the global-route parasitics:
+
+.. list-table:: Trial of moved tree buffers, global-route parasitics, SS
+   :header-rows: 1
+
+   * - Tree
+     - Latest sink (ps)
+     - Mean (ps)
+     - Earliest (ps)
+     - ``clknet_5_18__leaf`` wire (fF)
+   * - as built
+     - 747.1 (``u_cbstore/sram_ce1``)
+     - 651.2
+     - 596.0
+     - 28.6
+   * - buffers moved
+     - 787.3 (``u_cbstore/sram_ce1``)
+     - 640.4
+     - 568.8
+     - 20.1
+
+The move shortened the level-5 net but lengthened the single-load wire
+into the buffer, and the multicast's column 0 registers became the next
+latest sinks (746 ps). It is no remedy, and it is not in the flow. The
+tree around the SRAM column needs its branch points chosen with the
+column in view (clustering of the codebook store's and the multicast's
+sinks on each side of it), which is left for the next layout.
 

@@ -32,8 +32,10 @@ The tree of `wdb_route_16` came out later than that of `wdb_route_15`
 (latest sink 669.7 ps after the balance, against 562.5 ps): level-5 tree
 buffers east of the SRAM column drive leaves west of it over up to 209 um
 of wire, and the port registers of clk stand 59.3 ps from their mean at
-SS, over the sign-off limit of 50. The top needs a new tree (a step that
-moves such buffers to their loads) before its sign-off.
+SS, over the sign-off limit of 50. Moving those buffers to their loads
+made the latest sinks later in a trial at global route, so the top needs a
+tree whose branch points are chosen around the SRAM column before its
+sign-off (`runs/wdb_route_16.rst`).
 
 The partition's RTL did not change. Rebuilt from an empty build folder, it
 gave the database of `wdb_dec_eco_4` figure for figure, and its sign-off
