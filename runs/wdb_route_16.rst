@@ -89,7 +89,9 @@ The handler now looks the pin up as the router prints it, then without
 escapes (``flow/common/eco.tcl``); on this database the printed name finds
 the pin and the plain one does not. A trial of the route phase with that
 handler, on a copy of the timing phase's database in a scratch variant,
-was started at the end of the session that made this record.
+was started at the end of the session that made this record. The ECO
+script is shared with the partition, so the next build redoes the
+partition's closing ECO, GDS and views before the top's final stage.
 
 Clock tree
 ==========

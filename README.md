@@ -94,8 +94,9 @@ on it:
   the SRAM column, in a new layout. On `wdb_route_16` the balance left the
   latest sink at 669.7 ps.
 
-`make handoff` builds every view from `wdb_route_15` and the partition's
-closing ECO, and its check passes (`wdb_handoff_5`, 37 views).
+`make handoff` builds every view from the final databases. Its last run,
+`wdb_handoff_5` (37 views, check passes), is of `wdb_route_15` and the
+partition's closing ECO, so of the RTL before `4964d1e`.
 
 ## Release 1.0
 
