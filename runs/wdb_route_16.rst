@@ -88,8 +88,15 @@ Closing ECO
 The handler now looks the pin up as the router prints it, then without
 escapes (``flow/common/eco.tcl``); on this database the printed name finds
 the pin and the plain one does not. A trial of the route phase with that
-handler, on a copy of the timing phase's database in a scratch variant,
-was started at the end of the session that made this record. The ECO
+handler, on a copy of the timing phase's database in a scratch variant
+(same settings as the stage, 8 threads), met the same DRT-1231 after 16
+minutes; the handler found the pin, took the wires off its net
+(``net2685``) and started detailed routing again, which went past that
+point. With the 11 nets routed again, 8 of them under the three-fold
+spacing rule, the passes went from 1,383 violations after the first to 521
+after the twelfth, against 112 after the first and none at the end in
+``wdb_route_15``; the trial was still routing when the session that made
+this record ended, so the route phase of this database has no result. The ECO
 script is shared with the partition, so the next build redoes the
 partition's closing ECO, GDS and views before the top's final stage.
 
