@@ -517,3 +517,81 @@ table.
      - low
      - Done: "does not depend on ``in_tvalid`` in the same cycle".
      - The testbench's check that ``in_tready`` moves only at clk edges
+
+Clock entry on the south edge
+=============================
+
+The revision that moves ``clk`` from the west edge to the middle of the south
+edge, between the pins of columns 7 and 8, and keeps every branch of the top's
+tree to one side of the column of SRAMs at the band's center was reviewed by
+one reviewer who had no part in it and was given only the requirements and
+the revised plan. The findings are in the next table.
+
+.. list-table:: Findings on the south clock entry
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The strip's riser runs 176 um of unbuffered wire up the middle
+       channel, which has no rows. At FF the wire's delay does not shrink
+       while the buffers that balance it at SS get faster, so the strip's
+       registers come later against the mean, and the top's worst hold at
+       FF (+3.7 ps in ``wdb_signoff_7``) is already at the ingress inputs
+       into the strip. The move keeps the riser as it is.
+     - low
+     - None required by the move. The riser keeps one buffer at each end of
+       the channel, and the strip's mean is set 30 ps before the band's at
+       the tree stage.
+     - Hold at FF at the ingress inputs in the top's sign-off and in flat
+       timing. Not yet run on a layout with the south entry.
+   * - W2
+     - Raised as a loss of the shared trunk: if the two halves of the tree
+       met only at the pin, paths across the die would lose about 150 ps of
+       common clock and pay 8 to 12 ps more OCV against 14.4 ps of setup
+       margin.
+     - serious as raised, not upheld
+     - One root, below the column at the band's center, with the strip's
+       chain, both sides' trees and the partitions' chains below it. Only
+       the trunk from the port to the root, which every launch and capture
+       shared, gets shorter.
+     - Flat timing of the paths across the die (band center to partitions
+       0 and 3, receive queues to column registers) with their common-path
+       pessimism figures. Not yet run on a layout with the south entry.
+   * - W3
+     - With every partition in the same orientation, partition 0's clock
+       pin is near x = 34 um, about 393 um of wire from the new port.
+     - minor
+     - The plan gives about 400 um, and the tree stage delays both sides of
+       the band until their mean reaches the flops of the partition whose
+       pin is latest from the root.
+     - The own clock check of the top (insertion at most 550 ps).
+   * - W4
+     - Sections 5 and 7 of the plan still put ``clk`` on the west edge.
+     - minor
+     - Both amended. The integration notes give the pin's place.
+     - The hand-off check's pin list. The CI floorplan check holds the
+       partition's pins only.
+   * - W5
+     - The multicast's column registers span both sides of the column
+       (columns 0 to 7 west, 8 to 15 east), so they cannot hang under one
+       branch that keeps to one side.
+     - minor
+     - Split by side under the two sides' roots, which share the root net;
+       the tree stage brings both sides' means to one target, and the
+       closing ECO's balance, local-skew and port phases act on both.
+     - The own local-skew check of the top, whose pairs include those
+       across the column.
+   * - W6
+     - The tile integrator must rebuild its clock. Port budgets count from
+       the mean register arrival, and a tile tree balanced for release 1.0's
+       mean of 524 ps is off by the change.
+     - minor
+     - The pin's new place and the insertion at each corner go into the
+       timing models and the integration notes, and the release notes say
+       that the clock pin moved.
+     - The hand-off check and the models' insertion figures.

@@ -124,8 +124,8 @@ asserts. The block can take a beat at every edge. A beat accepted at edge
 empty, reaches the splitter from edge ``n+2``, which is one cycle more than in
 the final databases (section 2.1 of *WDB interface and programming*).
 
-2.2 South edge: columns
------------------------
+2.2 South edge: columns and clk
+-------------------------------
 
 Column c owns one sixteenth of the edge, column 0 at the west end. Its data
 pins flank its valid and credit pins, one pin every 0.288 um, at y = 0.096 um:
@@ -205,8 +205,8 @@ pins flank its valid and credit pins, one pin every 0.288 um, at y = 0.096 um:
      - 483.180
      - 483.468
 
-2.3 West edge: test, clocks, resets, power handshake, register port
---------------------------------------------------------------------
+2.3 West edge: test, cfg_clk, resets, power handshake, register port
+---------------------------------------------------------------------
 
 The west pins are centred on the band, one every 0.576 um, at x = 0.096 um.
 They hold the scan chains of the two west partitions and of the top, so that
@@ -493,7 +493,10 @@ has run with ``rst_n`` low for the 4 cycles that a reset must last,
 5 Clocks and resets
 ===================
 
-The block has two clocks and generates none. Both enter on the west edge.
+The block has two clocks and generates none. ``clk`` enters on the south
+edge between the pins of columns 7 and 8 (section 2.2), and ``cfg_clk`` on the
+west edge. In release 1.0 ``clk`` entered on the west edge, and a tile tree
+built for that pin and its insertion delay must be built again.
 
 .. list-table:: Clocks
    :header-rows: 1

@@ -543,7 +543,9 @@ under it. The shared beat data register is placed where global placement puts
 it, between the splitter and the partitions.
 The column output registers stand under their pins along the south edge,
 each group of four columns with its synchronizer and reset leaf, and the
-register file, crossing and sequencer at the west end.
+register file, crossing and sequencer at the west end. ``clk`` enters on the
+south edge between the pins of columns 7 and 8, and every other clock,
+reset, test and register pin on the west edge.
 
 Signal routing goes to M7, which is used only for via stacks into the
 partitions' M6 pins and for the wires between the north strip and the band
@@ -695,27 +697,45 @@ partitions' sinks and reports the latency of each partition against the top.
 At both levels the tree builder builds the tree over the flops and clock
 gates, with the SRAM clock pins held off it, and each SRAM then joins the
 leaf net nearest its pin. At the top the partitions' clock pins are held off
-too. Each then gets a chain of buffers, one every 60 um, from the ungated
-tree net whose arrival plus the partition's insertion delay comes nearest
-the mean latency of the top's flops. The partition's insertion delay is the
+too. Each then gets a chain of buffers from the ungated tree net on its side of
+the SRAM column, or from the root, whose arrival plus the partition's
+insertion delay comes nearest the mean latency of the top's flops. The
+chain runs along x first and then north, so that a chain from the root
+passes under the column. The partition's insertion delay is the
 mean of the minimum and maximum clock tree path in its slow timing model.
 Left to the tree builder, the partitions shared its macro tree with the
 top's clock gates, which it delayed to match them, and the top's flops came
 840 to 1,130 ps from the port.
 
-At the top, clk enters on the west edge and a trunk of four buffers, one
-every 100 um, takes it to the center of the band. The band's tree starts
-behind four delay buffers there, which clock the band late enough for the
-north strip and the east partition, both about 510 um of wire from the port,
-to reach its mean. The strip's tree starts behind a chain from the trunk's
-end to the foot of the middle channel. The channel holds no rows, so the
-chain has one buffer at its foot and one at its head, with 176 um of wire
-on M7 between them. Wire delay changes less between corners than cell
-delay, so the strip comes earlier against the band at SS than at FF. Buffers
-at the strip's root bring its mean to 30 ps before the band's by the tree
-step's estimate, which routing turned into about 30 ps later, and each of
-the strip's leaves whose flops come more than 20 ps before the strip's mean
-gets a buffer too. A flop that the builder hangs on a net that also drives
+At the top, clk enters on the south edge between the pins of columns 7 and
+8, below the column of four SRAMs at the band's center, and one root buffer
+stands in the rows under the column. Every branch starts with a buffer
+beside the root, so that the root drives one short net. The band's sinks
+are split at the column's center line, and each side's sinks hang on a root
+buffer of their own at their centroid, beside the column, on which the
+builder grows that side's tree. Only the two side roots' nets pass the
+column, so no branch of the builder's crosses it. The strip's tree starts
+behind a chain that runs west under the column, up its west flank, over its
+top to the foot of the middle channel, and up the channel. The channel holds
+no rows, so the chain has one buffer at its foot and one at its head, with
+176 um of wire on M7 between them. The chains to the strip and to the
+partitions' clock pins are BUFx12f at SL, one every 100 um: at SS, by the
+placement estimate, such a chain reached ``u_dec0``'s pin, 347 um from the
+root, in 207 ps, where BUFx12 at L every 60 um took 292 ps.
+
+A partition's flops come its insertion delay after its clock pin, so the
+band must wait for the partition whose pin is latest from the root. Once
+the builder has built the trees, a trial chain from the root to each
+partition's pin, one buffer every 60 um, gives the pin's earliest arrival,
+and each side's root takes delay buffers until its flops' mean is 5 ps past
+the latest of these arrivals plus the partition's insertion delay, and no
+earlier than the other side's mean. The last buffer of each side is the
+flavor of BUFx12 that lands nearest. Wire delay changes less between
+corners than cell delay, so the strip comes earlier against the band at SS
+than at FF. Buffers at the strip's root bring its mean to 30 ps before the
+band's by the tree step's estimate, which routing turned into about 30 ps
+later, and each of the strip's leaves whose flops come more than 20 ps
+before the strip's mean gets a buffer too. A flop that the builder hangs on a net that also drives
 the next level of the tree moves to the nearest leaf net. A register or
 clock gate more than 60 um from its leaf buffer gets a buffer of its own
 beside it. Small buffers beside a partition's clock pin bring an early chain

@@ -12,7 +12,7 @@ read_db $::env(GROWTH_DB)
 # name (entry_clk_1, for one).
 set kinds {
   hold       {^hold[0-9]+$}
-  clock_tree {^(clkbuf|clkload|delaybuf|u_dec[0-9]+_clock|clk_trunk|strip_clock|strip_riser_clock|band_delay)|_clk(_[0-9]+)?$}
+  clock_tree {^(clkbuf|clkload|delaybuf|u_dec[0-9]+_clock|clk_trunk|strip_clock|strip_riser_clock|band_delay|band_(west|east)_clock)|_clk(_[0-9]+)?$}
   gate_clone {_clone_[0-9]+$}
   repair     {^(rebuffer|split|wire|gate|max_length|max_cap|max_slew|load_slew|place)[0-9]+$}
   ports      {^(input|output)[0-9]+$}

@@ -6,9 +6,10 @@
 # 2,529 pairs of the local skew measure were over 50 ps in 93 register
 # groups, not only at the codebook SRAM. Flavor swaps keep every cell's
 # footprint and wires, so the branch's highest tree cell whose sinks are all
-# late gets the next faster flavor, round by round, until no sink is over
-# BALANCE_TARGET_PS. Cells above a partition's clock pin keep their flavor,
-# since the partitions' flops are balanced against the top's through them.
+# late gets the next faster flavor, round by round, until no sink is more
+# than BALANCE_LATE_PS after the sinks' mean. Cells above a partition's
+# clock pin keep their flavor, since the partitions' flops are balanced
+# against the top's through them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 read_spef -corner $::env(CORNERS) $::env(ECO_SPEF)
@@ -17,8 +18,6 @@ read_sdc $::env(ECO_FUNC_SDC)
 source scripts/clock_tree.tcl
 
 set block  [ord::get_db_block]
-set target $::env(BALANCE_TARGET_PS)
-set floor  $::env(BALANCE_FLOOR_PS)
 
 # Tree walk
 proc tree_driver {iterm} {
@@ -89,6 +88,17 @@ dict for {pin entry} [clock_sinks {wdb_dec}] {
 }
 puts "clock_balance.tcl: [dict size $paths] sinks of clk, [dict size $held] cells above partition pins"
 
+# Window around the sinks' mean
+set sum 0.0
+set sinks [clock_sinks {wdb_dec}]
+foreach pin [dict keys $paths] {
+  set sum [expr {$sum + [lindex [dict get $sinks $pin] 1]}]
+}
+set mean   [expr {$sum / [dict size $paths]}]
+set target [expr {$mean + $::env(BALANCE_LATE_PS)}]
+set floor  [expr {$mean - $::env(BALANCE_EARLY_PS)}]
+puts [format "clock_balance.tcl: mean %.1f ps, window %.1f to %.1f ps" $mean $floor $target]
+
 for {set round 1} {$round <= 16} {incr round} {
   set sinks [clock_sinks {wdb_dec}]
 
@@ -118,7 +128,7 @@ for {set round 1} {$round <= 16} {incr round} {
   if {$late == 0} break
 
   # A cell whose latest sink is late and whose earliest stays above
-  # BALANCE_FLOOR_PS after a swap (about 6 ps) is a candidate. The highest
+  # the window's floor after a swap (about 6 ps) is a candidate. The highest
   # candidate on each late sink's path is swapped.
   set chosen [dict create]
   set blockers [dict create]

@@ -10,35 +10,27 @@ sram_clock_attach $::sram_clock_pins
 set ::clock_tree_built 1
 read_sdc $::env(WDB_SDC_FILE)
 
-# North strip delay
-# The strip's clock climbs the middle channel on wire and the band's tree is
-# cells, so the strip comes earliest at SS: its port registers came 103.6 ps
-# before the mean at SS, 67.0 at TT and 46.1 at FF (wdb_signoff_2), against
-# a port skew limit of 50 ps. By this stage's estimate on that tree the
-# strip's mean was 69 ps before the band's and its earliest leaf, which
-# holds the reset synchronizer's first flop, 133 ps before; routed at SS
-# that flop came 104 ps early, so the estimate counts the strip about 30 ps
-# earlier than routing does. Buffers at the strip's root bring its mean to
-# 30 ps before the band's by estimate, and buffers on the strip's early
-# leaves bring each to within 20 ps of the strip's mean.
-proc flop_mean_arrival {root} {
+proc flop_mean_arrival {roots} {
   set sum 0.0
   set count 0
-  foreach entry [clock_tree_nets [[ord::get_db_block] findNet $root]] {
-    foreach iterm [[lindex $entry 0] getITerms] {
-      set inst [$iterm getInst]
-      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set sum [expr {$sum + [clock_pin_arrival [$inst getName]/CLK]}]
-        incr count
+  foreach root $roots {
+    foreach entry [clock_tree_nets [[ord::get_db_block] findNet $root]] {
+      foreach iterm [[lindex $entry 0] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set sum [expr {$sum + [clock_pin_arrival [$inst getName]/CLK]}]
+          incr count
+        }
       }
     }
   }
   if {$count == 0} {
-    error "cts.tcl: no flop below $root"
+    error "cts.tcl: no flop below $roots"
   }
   return [expr {$sum / $count}]
 }
 
+# A buffer at the driver of net, ahead of all its loads
 proc clock_root_delay {block master net name} {
   set driver [net_driver $net]
   lassign [[$driver getInst] getLocation] x y
@@ -55,15 +47,110 @@ proc clock_root_delay {block master net name} {
   }
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
+  return $inst
 }
 
+proc clock_root_delay_remove {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  [$inst findITerm A] disconnect
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Delay buffers at a root until its flops' mean comes within 3 ps below
+# target: BUFx12 at L while the gap is over 40 ps, then the flavor that
+# lands nearest
+proc clock_root_delay_to {block root target} {
+  set net [$block findNet $root]
+  set mean [flop_mean_arrival $root]
+  set delays 0
+  while {$delays < 16 && $target - $mean >= 3.0} {
+    set gap [expr {$target - $mean}]
+    set names [expr {$gap > 40.0 ? "BUFx12_ASAP7_75t_L" : "BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R"}]
+    set choice {}
+    foreach name $names {
+      set inst [clock_root_delay $block [[ord::get_db] findMaster $name] $net ${root}_delay_buffer_$delays]
+      clock_timing_update
+      set trial [flop_mean_arrival $root]
+      clock_root_delay_remove $inst
+      if {$choice eq "" || abs($trial - $target) < abs([lindex $choice 1] - $target)} {
+        set choice [list $name $trial]
+      }
+    }
+    lassign $choice name trial
+    if {abs($trial - $target) >= $gap} break
+    clock_root_delay $block [[ord::get_db] findMaster $name] $net ${root}_delay_buffer_$delays
+    set mean $trial
+    incr delays
+  }
+  clock_timing_update
+  return [list $delays $mean]
+}
+
+# Band delay
+# A partition's flops come its insertion delay after its clock pin, and the
+# band's flops must wait for the latest partition. A trial chain from the
+# root to each partition pin, built as the partition chains below are,
+# gives the pin's earliest arrival, and each side's root then takes delay
+# buffers until its flops' mean reaches the latest partition's flops.
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set insertion [partition_insertion $::env(WDB_DEC_SLOW_LIB)]
+set tap [$block findNet $::clock_tap]
+set tap_driver [net_driver $tap]
+lassign [[$tap_driver getInst] getLocation] rx ry
+set dbu [$block getDbUnitsPerMicron]
+set band_target 0.0
+foreach entry $::partition_clock_pins {
+  set name [lindex $entry 0]
+  set iterm [[$block findInst $name] findITerm clk]
+  set box [$iterm getBBox]
+  set distance [expr {double(abs([$box xMin] - $rx) + abs([$box yMin] - $ry)) / $dbu}]
+  set chain [clock_chain_build $block $chain_master $name $tap $tap_driver $iterm [expr {1 + int($distance / 100.0)}]]
+  clock_timing_update
+  set arrival [clock_pin_arrival $name/clk]
+  clock_chain_remove $chain $iterm
+  set band_target [expr {max($band_target, $arrival + $insertion + 5.0)}]
+  puts [format "cts.tcl: %s clk %.1f ps at the earliest, %.0f um from the root" $name $arrival $distance]
+}
 clock_timing_update
-set band_mean  [flop_mean_arrival $::band_clock_net]
+
+# Neither side may end before the other, nor less than 30 ps after the
+# strip, which a delay can only make later
+foreach root $::band_clock_nets {
+  set band_target [expr {max($band_target, [flop_mean_arrival $root])}]
+}
+set band_target [expr {max($band_target, [flop_mean_arrival $::strip_clock_net] + 30.0)}]
+foreach root $::band_clock_nets {
+  set before [flop_mean_arrival $root]
+  lassign [clock_root_delay_to $block $root $band_target] delays mean
+  puts [format "cts.tcl: %s mean %.1f to %.1f ps behind %d delay buffers, target %.1f ps" \
+          $root $before $mean $delays $band_target]
+}
+
+# North strip delay
+# The strip's clock climbs the middle channel on wire and the band's tree is
+# cells, so the strip comes earliest at SS: its port registers came 103.6 ps
+# before the mean at SS, 67.0 at TT and 46.1 at FF (wdb_signoff_2), against
+# a port skew limit of 50 ps. By this stage's estimate on that tree the
+# strip's mean was 69 ps before the band's and its earliest leaf, which
+# holds the reset synchronizer's first flop, 133 ps before; routed at SS
+# that flop came 104 ps early, so the estimate counts the strip about 30 ps
+# earlier than routing does. Buffers at the strip's root bring its mean to
+# 30 ps before the band's by estimate, and buffers on the strip's early
+# leaves bring each to within 20 ps of the strip's mean.
+set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set band_mean  [flop_mean_arrival $::band_clock_nets]
 set strip_mean [flop_mean_arrival $::strip_clock_net]
 set strip_delays 0
-while {$strip_mean < $band_mean - 30.0 && $strip_delays < 8} {
+while {$strip_mean < $band_mean - 30.0 && $strip_delays < 12} {
   clock_root_delay $block $delay_master [$block findNet $::strip_clock_net] strip_delay_buffer_$strip_delays
   clock_timing_update
   set strip_mean [flop_mean_arrival $::strip_clock_net]
@@ -96,7 +183,7 @@ foreach entry [clock_tree_nets [$block findNet $::strip_clock_net]] {
 }
 puts "cts.tcl: $leaf_delays buffers on early leaves of the north strip"
 
-partition_clock_attach $::partition_clock_pins clk $::env(WDB_DEC_SLOW_LIB) BUFx12_ASAP7_75t_L
+partition_clock_attach $::partition_clock_pins clk $::env(WDB_DEC_SLOW_LIB) BUFx12f_ASAP7_75t_SL
 
 # Flops on inner tree nets
 # The builder hangs a few flops on nets that also drive the next level of
@@ -133,7 +220,7 @@ proc tree_leaves {root} {
 }
 
 set moved 0
-foreach root [list $::band_clock_net $::strip_clock_net] {
+foreach root [list {*}$::band_clock_nets $::strip_clock_net] {
   lassign [tree_leaves $root] leaves inner
   foreach iterm $inner {
     lassign [[$iterm getInst] getLocation] fx fy

@@ -119,11 +119,59 @@ proc clock_chain {block master prefix tap x0 y0 x1 y1 count} {
 }
 
 # Buffers evenly spaced on the way from a tap's driver to a pin
+# Points of count buffers spread evenly along a path of corners
+# {x y x y ...}, the first at its start, and the path's length
+proc clock_path_points {path count} {
+  set legs {}
+  set length 0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    set size [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend legs [list $x0 $y0 $x1 $y1 $size]
+    set length [expr {$length + $size}]
+  }
+  set points {}
+  for {set index 0} {$index < $count} {incr index} {
+    set at [expr {double($length) * $index / $count}]
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1 size
+      if {$at <= $size} break
+      set at [expr {$at - $size}]
+    }
+    set fraction [expr {$size > 0 ? $at / $size : 0.0}]
+    lappend points [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+  }
+  return [list $length $points]
+}
+
+proc clock_chain_at {block master prefix tap points} {
+  set chain {}
+  set input $tap
+  set index 0
+  foreach {x y} $points {
+    set inst [odb::dbInst_create $block $master "${prefix}_buffer_$index"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block "${prefix}_$index"]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    lappend chain $inst
+    set input $output
+    incr index
+  }
+  return [list $chain $input]
+}
+
+# A chain from the tap's driver to a partition's pin runs along x first,
+# then north, so that a chain from the root under the column of SRAMs
+# passes under it and not through it
 proc clock_chain_build {block master name tap driver pin count} {
   lassign [[$driver getInst] getLocation] x0 y0
   set box [$pin getBBox]
-  lassign [clock_chain $block $master ${name}_clock $tap $x0 $y0 \
-             [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $count] chain input
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [clock_path_points [list $x0 $y0 $px $y0 $px $py] $count] - points
+  lassign [clock_chain_at $block $master ${name}_clock $tap $points] chain input
   $pin connect $input
   return $chain
 }
@@ -168,6 +216,18 @@ proc clock_pad_remove {inst pin} {
   $pin connect $input
 }
 
+# A tap west of the column of SRAMs at the band's center serves no pin east
+# of it, nor the reverse; the root, under the column, serves every pin
+proc clock_same_side {x px} {
+  if {$x < $::column_x0} {
+    return [expr {$px < $::column_x0}]
+  }
+  if {$x > $::column_x1} {
+    return [expr {$px > $::column_x1}]
+  }
+  return 1
+}
+
 proc partition_clock_attach {pins port lib_file buffer} {
   set block [ord::get_db_block]
   set insertion [partition_insertion $lib_file]
@@ -209,31 +269,35 @@ proc partition_clock_attach {pins port lib_file buffer} {
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
 
     # Tap nets ranked by the estimated arrival at the pin: the tap's own
-    # arrival and a buffer stage every 60 um on the way (45 ps each in the
-    # first trial). The estimate aims a little early, since a chain that
-    # arrives early can be padded and one that arrives late cannot.
+    # arrival and a buffer stage every 100 um on the way (about 52 ps each
+    # at SS with BUFx12f at SL). The estimate aims a little early, since a
+    # chain that arrives early can be padded and one that arrives late
+    # cannot.
     set ranked {}
     foreach tap $taps {
       lassign $tap net driver
+      if {![clock_same_side [lindex [[$driver getInst] getLocation] 0] $px]} continue
       set arrival [clock_pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
       lassign [[$driver getInst] getLocation] bx by
       set um [expr {(abs($bx - $px) + abs($by - $py)) / 1000.0}]
-      set estimate [expr {$arrival + 45.0 * (1 + int($um / 60.0))}]
+      set estimate [expr {$arrival + 52.0 * (1 + int($um / 100.0))}]
       lappend ranked [list [expr {abs($estimate - ($target - 15.0))}] $net $driver $um]
     }
     set ranked [lsort -real -index 0 $ranked]
 
-    # The first few are built. The one nearest the target from below is
-    # kept; a late chain counts only where no chain arrives early.
-    # The four ranked first are built with a buffer every 60 um, and the
-    # trunk's nets, the earliest taps, with one every 100 um (the tree's
-    # buffer distance): from the ranked taps alone the east partitions'
-    # pins came 37 and 125 ps after their target in the trial wdb_cts_5.
+    # The four ranked first and the trunk's nets, the earliest taps, are
+    # built, with a buffer every 100 um. The one nearest the target from
+    # below is kept; a late chain counts only where no chain arrives early.
+    # From the ranked taps alone the east partitions' pins came 37 and
+    # 125 ps after their target in the trial wdb_cts_5. From the root to
+    # u_dec0's pin, 347 um, a chain of BUFx12 at L every 60 um arrived at
+    # 364.7 ps, every 100 um at 343.1 ps, and of BUFx12f at SL every 100 um
+    # at 279.8 ps (placement estimate, wdb_route_17's trial).
     set candidates {}
     foreach candidate [lrange $ranked 0 3] {
-      lappend candidates [concat $candidate 60.0]
+      lappend candidates [concat $candidate 100.0]
     }
-    foreach candidate $ranked {
+    foreach candidate [lrange $ranked 4 end] {
       if {[regexp "^${port}_trunk_\[0-9\]+\$" [[lindex $candidate 1] getName]]} {
         lappend candidates [concat $candidate 100.0]
       }

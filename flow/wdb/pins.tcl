@@ -89,8 +89,12 @@ for {set c 0} {$c < 16} {incr c} {
   m5_row $group $x $pitch 0
 }
 
+# clk enters between columns 7 and 8, under the column of SRAMs at the
+# band's center, where the clock tree's root stands
+put clk M5 [m5_clear [m5_track [expr {$::plan(die_w) / 2}]]] 0
+
 # =============================================================================
-# West edge: test, clocks, resets, power handshake, register port
+# West edge: test, cfg_clk, resets, power handshake, register port
 # =============================================================================
 # From south to north, centred on the band beside the register file, crossing
 # and sequencer, one pin every twelfth M4 track
@@ -104,7 +108,7 @@ set west_chains {0 1 2 3 4 5 6 7 16 17 18 19 20}
 set east_chains {8 9 10 11 12 13 14 15}
 
 set west [concat [lreverse [chain_bits {scan_out*} $west_chains]] [lreverse [chain_bits {scan_in*} $west_chains]] \
-  [bits scan_en] [bits test_mode] [bits rst_n] [bits clk] [bits cfg_clk] [bits cfg_rst_n] \
+  [bits scan_en] [bits test_mode] [bits rst_n] [bits cfg_clk] [bits cfg_rst_n] \
   [bits pwr_good] [bits pwr_en] [bits reg_req] [bits reg_we] [bits {reg_addr*}] \
   [bits {reg_wdata*}] [bits reg_ack] [bits {reg_rdata*}]]
 set pitch [um 0.576]

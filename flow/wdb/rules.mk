@@ -144,7 +144,9 @@ $(WDB_STAMPS)/final.done: $(WDB_STAMPS)/final.hash $(WDB_STAMPS)/route.done
 # nets and those that the route stage's marker report names are routed
 # again, and the result is extracted for the phases after it. Late branches
 # of the tree are then made faster (flow/wdb/clock_balance.tcl), within a
-# window of WDB_BALANCE_ARGS. The local-skew phase follows, as
+# window around the sinks' mean (WDB_BALANCE_ARGS: 20 ps after it, 25 ps
+# before it, the window of 545 and 500 ps about wdb_route_15's mean of
+# 523.8 ps). The local-skew phase follows, as
 # in the partition: on the database of wdb_route_13 it took the local skew
 # from 91.8 to 77.9 ps and the latest sink from 613.7 to about 599 ps with
 # 31 clock cells, and stalled with the master codebook SRAM's leaf already
@@ -176,7 +178,7 @@ WDB_ECO_ARGS := $(call eco_args,wdb,$(WDB_RESULTS)) ECO_PORT_CLOCK=clk \
                 ECO_HOLD_CELL=HB2xp67_ASAP7_75t_R ECO_HOLD_MARGIN_PS=10 ECO_ROUTE_ROUNDS=2
 # The phases after the route phase read its extraction
 WDB_ECO_ROUTED := $(subst ECO_SPEF=$(WDB_RESULTS)/6_final.spef,ECO_SPEF=$(WDB_FINAL)/6_0_eco_route.spef,$(WDB_ECO_ARGS))
-WDB_BALANCE_ARGS := BALANCE_TARGET_PS=545 BALANCE_FLOOR_PS=500
+WDB_BALANCE_ARGS := BALANCE_LATE_PS=20 BALANCE_EARLY_PS=25
 WDB_ECO_ORFS  = $(WDB_ORFS) FLOW_VARIANT=eco
 WDB_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TC_NLDM_DFF_LIB_FILE) $$(ADDITIONAL_LIBS) \
                    $(wildcard $(DEC_VIEW_DIR)/wdb_dec_typical.lib)'
