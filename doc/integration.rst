@@ -84,7 +84,7 @@ can route on M8 and M9 over the block where it keeps clear of those straps.
 
 Every signal pin is a 0.024 x 0.192 um shape that touches the die edge, on M5
 at the north and south edges and on M4 at the west and east edges. The
-positions below are pin centres (``wdb_route_3``). The file ``wdb_pins.txt``
+positions below are pin centres (``wdb_route_17``). The file ``wdb_pins.txt``
 among the views lists every pin with its edge, layer and centre, so each
 hand-off gives the positions of the database that it was made from.
 
@@ -92,7 +92,9 @@ hand-off gives the positions of the database that it was made from.
 -----------------------
 
 The ingress pins are centred over the channel between ``u_dec1`` and
-``u_dec2``, one every 0.192 um, at y = 352.794 um.
+``u_dec2``, one every 0.192 um, at y = 352.794 um. A pin that would fall on
+one of the grid's M5 straps moves east to the next track clear of it, so the
+spans below are a little wider than the pitch gives.
 
 .. list-table:: North edge, west to east
    :header-rows: 1
@@ -102,19 +104,19 @@ The ingress pins are centred over the channel between ``u_dec1`` and
      - x (um)
    * - ``in_tdata[0]`` to ``in_tdata[127]``
      - in
-     - 224.700 to 249.084
+     - 224.700 to 251.004
    * - ``in_tvalid``
      - in
-     - 249.276
+     - 251.196
    * - ``in_tready``
      - out
-     - 249.468
+     - 251.388
    * - ``in_tlast``
      - in
-     - 249.660
+     - 251.580
    * - ``in_tdata[128]`` to ``in_tdata[255]``
      - in
-     - 249.852 to 274.236
+     - 251.772 to 278.220
 
 In the changed design the port is registered beside these pins, in the north
 strip. ``in_tready`` comes from a register, never depends on ``in_tvalid`` and
@@ -128,10 +130,12 @@ the final databases (section 2.1 of *WDB interface and programming*).
 -------------------------------
 
 Column c owns one sixteenth of the edge, column 0 at the west end. Its data
-pins flank its valid and credit pins, one pin every 0.288 um, at y = 0.096 um:
+pins flank its valid and credit pins, one pin every 0.288 um (moved off the
+M5 straps as on the north edge), at y = 0.096 um:
 ``col_data[64c]`` to ``col_data[64c+31]`` from west to east, then
 ``col_valid[c]`` and ``col_credit[c]``, then ``col_data[64c+32]`` to
-``col_data[64c+63]``. The table gives each column's span.
+``col_data[64c+63]``. The table gives each column's span. ``clk`` stands
+between columns 7 and 8, at x = 249.468 um.
 
 .. list-table:: South edge, column groups
    :header-rows: 1
@@ -141,69 +145,69 @@ pins flank its valid and credit pins, one pin every 0.288 um, at y = 0.096 um:
      - ``col_valid`` x
      - ``col_credit`` x
    * - 0
-     - 6.204 to 24.924
-     - 15.420
-     - 15.708
+     - 6.492 to 25.836
+     - 15.900
+     - 16.188
    * - 1
-     - 37.404 to 56.124
-     - 46.620
-     - 46.908
+     - 37.404 to 57.084
+     - 47.148
+     - 47.436
    * - 2
-     - 68.556 to 87.276
-     - 77.772
-     - 78.060
+     - 68.556 to 88.332
+     - 78.396
+     - 78.684
    * - 3
-     - 99.756 to 118.476
-     - 108.972
-     - 109.260
+     - 99.756 to 119.388
+     - 109.644
+     - 109.932
    * - 4
-     - 130.956 to 149.676
-     - 140.172
-     - 140.460
+     - 130.956 to 150.348
+     - 140.412
+     - 140.700
    * - 5
-     - 162.156 to 180.876
-     - 171.372
-     - 171.660
+     - 162.156 to 181.884
+     - 171.948
+     - 172.236
    * - 6
-     - 193.308 to 212.028
-     - 202.524
-     - 202.812
+     - 193.308 to 213.132
+     - 203.196
+     - 203.484
    * - 7
-     - 224.508 to 243.228
-     - 233.724
-     - 234.012
+     - 224.508 to 244.092
+     - 234.156
+     - 234.444
    * - 8
-     - 255.708 to 274.428
-     - 264.924
-     - 265.212
+     - 255.708 to 275.100
+     - 265.164
+     - 265.692
    * - 9
-     - 286.860 to 305.580
-     - 296.076
-     - 296.364
+     - 287.292 to 306.636
+     - 296.700
+     - 296.988
    * - 10
-     - 318.060 to 336.780
-     - 327.276
-     - 327.564
+     - 318.060 to 337.884
+     - 327.948
+     - 328.236
    * - 11
-     - 349.260 to 367.980
-     - 358.476
-     - 358.764
+     - 349.260 to 368.844
+     - 358.908
+     - 359.196
    * - 12
-     - 380.412 to 399.132
-     - 389.628
-     - 389.916
+     - 380.412 to 399.900
+     - 390.156
+     - 390.444
    * - 13
-     - 411.612 to 430.332
-     - 420.828
-     - 421.116
+     - 411.612 to 431.148
+     - 421.212
+     - 421.500
    * - 14
-     - 442.812 to 461.532
-     - 452.028
-     - 452.316
+     - 442.812 to 462.396
+     - 452.460
+     - 452.748
    * - 15
-     - 473.964 to 492.684
-     - 483.180
-     - 483.468
+     - 473.964 to 493.644
+     - 483.708
+     - 483.996
 
 2.3 West edge: test, cfg_clk, resets, power handshake, register port
 ---------------------------------------------------------------------
@@ -220,52 +224,49 @@ no chain port is more than half the die from its logic.
      - y (um)
    * - ``scan_out[20]``, ``[19]``, ``[18]``, ``[17]``, ``[16]``, ``[7]`` to ``[0]``
      - out
-     - 51.420 to 58.332
+     - 51.708 to 58.620
    * - ``scan_in[20]``, ``[19]``, ``[18]``, ``[17]``, ``[16]``, ``[7]`` to ``[0]``
      - in
-     - 58.908 to 65.820
+     - 59.196 to 66.108
    * - ``scan_en``
      - in
-     - 66.396
+     - 66.684
    * - ``test_mode``
      - in
-     - 66.972
+     - 67.260
    * - ``rst_n``
      - in
-     - 67.548
-   * - ``clk``
-     - in
-     - 68.124
+     - 67.836
    * - ``cfg_clk``
      - in
-     - 68.700
+     - 68.412
    * - ``cfg_rst_n``
      - in
-     - 69.276
+     - 68.988
    * - ``pwr_good``
      - in
-     - 69.852
+     - 69.564
    * - ``pwr_en``
      - out
-     - 70.428
+     - 70.140
    * - ``reg_req``
      - in
-     - 71.004
+     - 70.716
    * - ``reg_we``
      - in
-     - 71.580
+     - 71.292
    * - ``reg_addr[0]`` to ``reg_addr[11]``
      - in
-     - 72.156 to 78.492
+     - 71.868 to 78.204
    * - ``reg_wdata[0]`` to ``reg_wdata[31]``
      - in
-     - 79.068 to 96.924
+     - 78.780 to 96.636
    * - ``reg_ack``
      - out
-     - 97.500
+     - 97.212
    * - ``reg_rdata[0]`` to ``reg_rdata[31]``
      - out
-     - 98.076 to 115.932
+     - 97.788 to 115.644
 
 2.4 East edge: scan chains of the east partitions
 -------------------------------------------------

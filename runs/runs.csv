@@ -87,5 +87,5 @@ wdb_dec_signoff_15,wdb_dec,signoff,39.5,,4.1,,0,6389,39814,9815abd,"partition's 
 wdb_eco_2,wdb,eco,7.0,0.0,-16.0,,126,8390,57654,9815abd,"closing ECO of wdb_route_16 with the one-net-a-gcell spacing rule (make wdb-gds at 8 threads): same 10 leaves moved; spacing rule on net8568 and net6300, net6416 left out; detailed routing 455 violations after pass 1, 205 after pass 2, 126 on 67 nets from pass 23 to the last (65th), 1 h 10 min after one DRT-1231 restart, 31.5 GB; balance 500.4-732.5 ps to 500.7-670.3 ps; port phase worst 45.0/46.0/47.8 ps at SS/TT/FF (clamp registers), 22.4 ps in mode off; final report setup +6.99 ps, hold -15.98 ps at FF on the scan path u_cbstore/read_sel to holding[5]/SI (launch leaf moved early), no slew miss; own checks fail insertion 670.3 ps, skew 169.6 ps, local skew 163.4 ps; clamp proof, both four-state runs and scan (21 and 4 chains) pass; flat timing hold -15.6 ps at FF in every mode. Not a sign-off database: the route phase wrote its database after extract_parasitics, which dropped all 90,251 router patches; no sign-off run"
 wdb_eco_3,wdb,eco,,,,,,,,3a1d3aa,"closing ECO with the route phase writing before extraction, the hook's delay cell (one HB2xp67 ahead of u_cbstore/holding[5]/SI, -22.7 ps at SS before) and a second routing round, on the hook's hand-made guides; stopped at 60% of the first pass (126 violations) to start the build with guides from incremental global routing: no result"
 wdb_dec_signoff_16,wdb_dec,signoff,39.5,,4.1,,0,6389,39814,153ca07,"partition's closing ECO, GDS and views rebuilt because the shared ECO script changed in 3a1d3aa (same 36 swaps; views unchanged, so the top's floorplan stamp held); SIGNOFF PASS (28 passed) on the new GDS, figures equal to wdb_dec_signoff_15"
-wdb_cts_6,wdb,cts,,,,,,,,464e7b4+,"trial on the partition's estimated views (WDB_VIEWS=early) of clk on the south edge with one tree each side of the SRAM column, chains of BUFx12 at L every 60 um: partition pins 257 to 363 ps at the earliest from the root, band means 442.5 (west) and 404.2 ps (east) before delays, 598.0 ps after 6 and 8; north strip 570.7 ps; one clock net crossing the column (a partition chain); stopped for faster chains"
-wdb_cts_7,wdb,cts,-15.0,-8329.1,10.0,,,,,464e7b4+,"trial as wdb_cts_6 with one root buffer under the column, a buffer for each branch beside it, chains of BUFx12f at SL every 100 um, partition chains along x first from taps on their own side: pins 169 to 234 ps at the earliest; band means 418.2 and 403.3 ps to 472.1 and 470.7 ps behind 2 and 3 delay buffers (target 468.9); strip 450.8 ps; partition pins 238.4 to 243.5 ps against 240.5; 301 hold buffers (1,660 in wdb_route_16); repair's figures with 20 ps setup margin. Latest clk sink 526.0 ps by the tree step's estimate (M5 clock wires); own clock check with the platform's clock wire estimate: insertion 609.6, skew 145.1, local skew 122.6 ps"
+wdb_cts_6,wdb,cts,,,,,,,,412082c,"trial of a draft of 412082c on the partition's estimated views (WDB_VIEWS=early) of clk on the south edge with one tree each side of the SRAM column, chains of BUFx12 at L every 60 um: partition pins 257 to 363 ps at the earliest from the root, band means 442.5 (west) and 404.2 ps (east) before delays, 598.0 ps after 6 and 8; north strip 570.7 ps; one clock net crossing the column (a partition chain); stopped for faster chains"
+wdb_cts_7,wdb,cts,-15.0,-8329.1,10.0,,,,,412082c,"trial as wdb_cts_6 with one root buffer under the column, a buffer for each branch beside it, chains of BUFx12f at SL every 100 um, partition chains along x first from taps on their own side: pins 169 to 234 ps at the earliest; band means 418.2 and 403.3 ps to 472.1 and 470.7 ps behind 2 and 3 delay buffers (target 468.9); strip 450.8 ps; partition pins 238.4 to 243.5 ps against 240.5; 301 hold buffers (1,660 in wdb_route_16); repair's figures with 20 ps setup margin. Latest clk sink 526.0 ps by the tree step's estimate (M5 clock wires); own clock check with the platform's clock wire estimate: insertion 609.6, skew 145.1, local skew 122.6 ps"

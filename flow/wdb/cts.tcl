@@ -32,21 +32,12 @@ proc flop_mean_arrival {roots} {
 
 # A buffer at the driver of net, ahead of all its loads
 proc clock_root_delay {block master net name} {
-  set driver [net_driver $net]
-  lassign [[$driver getInst] getLocation] x y
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $output
-    }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set inst [clock_buffer $block $master $name ${name}_out {*}[[[net_driver $net] getInst] getLocation] $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$inst findITerm Y] getNet]
   }
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
   return $inst
 }
 

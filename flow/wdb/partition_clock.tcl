@@ -101,21 +101,12 @@ proc clock_timing_update {} {
 # (x1, y1), the first fed by net tap; buffers and nets are named
 # prefix_buffer_N and prefix_N. Returns the buffers and the last net.
 proc clock_chain {block master prefix tap x0 y0 x1 y1 count} {
-  set chain {}
-  set input $tap
+  set points {}
   for {set index 0} {$index < $count} {incr index} {
     set fraction [expr {double($index) / $count}]
-    set inst [odb::dbInst_create $block $master "${prefix}_buffer_$index"]
-    $inst setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block "${prefix}_$index"]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    lappend chain $inst
-    set input $output
+    lappend points [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
   }
-  return [list $chain $input]
+  return [clock_chain_at $block $master $prefix $tap $points]
 }
 
 # Buffers evenly spaced on the way from a tap's driver to a pin
@@ -143,20 +134,26 @@ proc clock_path_points {path count} {
   return [list $length $points]
 }
 
+# A placed clock buffer driven from input, driving a new clock net
+proc clock_buffer {block master name net_name x y input} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
 proc clock_chain_at {block master prefix tap points} {
   set chain {}
   set input $tap
   set index 0
   foreach {x y} $points {
-    set inst [odb::dbInst_create $block $master "${prefix}_buffer_$index"]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block "${prefix}_$index"]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
+    set inst [clock_buffer $block $master ${prefix}_buffer_$index ${prefix}_$index $x $y $input]
     lappend chain $inst
-    set input $output
+    set input [[$inst findITerm Y] getNet]
     incr index
   }
   return [list $chain $input]
@@ -195,15 +192,9 @@ set ::partition_clock_pads {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_
 proc clock_pad_insert {block master name pin index} {
   set input [$pin getNet]
   $pin disconnect
-  lassign [list [[$pin getBBox] xMin] [[$pin getBBox] yMin]] x y
-  set inst [odb::dbInst_create $block $master "${name}_clock_pad_buffer_$index"]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block "${name}_clock_pad_$index"]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  $pin connect $output
+  set inst [clock_buffer $block $master ${name}_clock_pad_buffer_$index ${name}_clock_pad_$index \
+              [[$pin getBBox] xMin] [[$pin getBBox] yMin] $input]
+  $pin connect [[$inst findITerm Y] getNet]
   return $inst
 }
 
