@@ -774,24 +774,14 @@ the register tree late against the rest: their means ran from 526 to 587 ps,
 and 2,529 pairs of the local skew measure were over 50 ps, in 93 groups of
 registers all over the band (``wdb_route_14``). Round by round, the balance
 gives the next faster flavor to the highest tree cell on a late sink's path
-whose sinks all stay later than 500 ps after the swap, until no sink is
-later than 545 ps. Where an early branch beside a late one keeps their
-common cell from qualifying, the early branch takes the next slower flavor
+whose sinks all stay later than 25 ps before the sinks' mean after the
+swap, until no sink is more than 20 ps after the mean. Where an early
+branch beside a late one keeps their common cell from qualifying, the early branch takes the next slower flavor
 first. Cells above a partition's clock pin keep their flavor, since the
 partitions' flops are balanced against the top's through them. The
 partition's local-skew phase follows (the clock cell that drives the later
 sink of a pair over 44 ps, one flavor faster, round by round), then the port
 phase.
-
-Two nets of the tree are beyond any flavor. The level-5 buffer of the
-codebook store's registers and master SRAM stands east of the column of four
-SRAMs at the band's center, and its leaves stand west of it. The SRAMs block
-M1 to M4, and the net's 28.7 fF of wire runs north over the ingress SRAMs
-and back: 56 ps of wire delay and 170 ps of slew at the leaves at SS
-(``wdb_clock_2``). A repeater that repair placed for the west end's
-registers (register crossing, sequencer) drives 117 um of wire to their
-leaves, with 37 ps of wire delay and 111 ps of slew. Both are placement of
-the tree around the SRAMs, which a new tree must fix.
 
 9 Test
 ======

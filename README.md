@@ -22,46 +22,33 @@ edge.
 The RTL changed at `4964d1e`: `LOAD_COUNT` counts a last beat at the port's
 acceptance, and the sequencer lowers `pwr_en` only after the partition reset
 has reached the partitions' units (table of changes below). The block at the
-head RTL is **not signed off**: the top of the revised RTL is laid out anew
-as `wdb_route_16` (`runs/wdb_route_16.rst`), and its closing ECO has not yet
-given a sign-off database. Until it does, the top's figures below are those
-of `wdb_route_15`, the layout of the RTL before `4964d1e`.
-On `wdb_route_16` the port registers of clk came 59.3 ps from their mean
-at SS, over the sign-off limit of 50, behind six leaves of one level-5
-buffer whose cells were all at the fastest flavor. The closing ECO now
-routes first: it moves such leaves to an on-time branch within 30 um (ten
-leaves), applies the spacing rule for slew, routes those nets again and
-extracts the result for its flavor phases. In `wdb_eco_2` that routing
-ended with 126 markers on 67 nets (472 in `wdb_eco_1`), the port registers
-came within 45.0, 46.0 and 47.8 ps of their mean at SS, TT and FF, and the
-final report read setup +6.99 ps and one hold miss of 16 ps at FF, on a
-scan path whose launching leaf the move had made early. The same run showed
-that the route phase wrote its database after the extraction, which drops
-every patch of the router (90,251), so neither ECO run gave a database
-that sign-off could pass. The route phase now writes its database first,
-routes a second round on the nets that its markers name, and puts a delay
-cell ahead of each pin that a leaf move leaves short of hold; the changed
-nets take their route guides from incremental global routing, where the
-hand-made guides had left 43 of the markers. No build with these changes
-has finished yet.
+head RTL is **not signed off**. Its top is laid out anew as `wdb_route_17`
+(`runs/wdb_route_17.rst`), with `clk` moved to the south edge between the
+pins of columns 7 and 8 and one clock tree on each side of the band's SRAM
+column, so that no branch of the tree crosses the column. Its closing ECO,
+GDS and sign-off run have not finished yet. Until they pass, the top's
+figures in the table are those of `wdb_route_15`, the layout of the RTL
+before `4964d1e`, with `clk` on the west edge. The clock pin's move
+changes the block's boundary against release 1.0: a tile clock tree built
+for the west pin and its insertion delay must be built again (*WDB
+integration notes*, section 5).
 
-The partition's RTL did not change. Rebuilt from an empty build folder, it
-gave the database of `wdb_dec_eco_4` figure for figure, and its sign-off
-run `wdb_dec_signoff_13` on the head RTL is `SIGNOFF PASS` (28 checks).
-The shared ECO script changed after that, so its closing ECO, GDS and views
-were built again, with the same 36 swaps, and `wdb_dec_signoff_14` is
-`SIGNOFF PASS` (28 checks) with the same figures; every own check and the
-scan shift simulation of its final database (4 chains) pass. It was built
-again for the next change of that script, with the same swaps and views,
-and `wdb_dec_signoff_15` is `SIGNOFF PASS` (28 checks) with the same
-figures, as is `wdb_dec_signoff_16` after the change that followed. Before that, the partition's sign-off run `wdb_dec_signoff_10`
-was `SIGNOFF PASS` (28 checks), on the database of its closing ECO
-(`wdb_dec_eco_4`), which swapped the threshold-voltage flavor of 36 cells
-of the routed `wdb_dec_route_6` and changed no wire: setup +39.5 ps at SS,
-hold +4.1 ps at FF, routing, LVS, DRC, clocks and IR drop (0.65%) pass, and
-every own check passes (local skew 43.9 ps). Its GDS was written again in
-each top build since (same swaps and netlist, new date records), and each
-time has its own run (`wdb_dec_signoff_8` to `_10`, same figures).
+On `wdb_route_17`, before its closing ECO, the own clock check reads an
+insertion delay of 469.5 ps (mean 392.2 ps; 562.2 ps on `wdb_route_15` and
+670.3 ps on `wdb_route_16`), skew 121.6 ps and local skew 85.8 ps, and no
+clock net has pins on both sides of the SRAM column. The flow's final
+report reads setup +5.72 ps, one M6 short at `u_dec1`'s edge (the class
+that the closing ECO's route phase routes again), 7 slew misses (worst
+0.468 ns) and a hold miss of 29.2 ps at FF on the ingress inputs, against a
+reference register that the two-corner report takes 32 ps before the FF
+mean.
+
+The partition's RTL, constraints and flow did not change. Rebuilt from an
+empty build folder, its closing ECO made the same 36 threshold-voltage swaps
+as `wdb_dec_eco_4` (setup +39.5 ps at SS, hold +4.1 ps at FF, no wire
+changed), and its sign-off run `wdb_dec_signoff_17` is `SIGNOFF PASS` (28
+checks), with IR drop 0.65%. Every own check passes (local skew 43.9 ps),
+and the scan shift simulation of its final database passes 4 of 4 chains.
 
 The top's last signed-off database, of the RTL before `4964d1e`, is
 `wdb_route_15`: the layout of `wdb_route_13`
@@ -88,25 +75,16 @@ clock check below (`runs/make_signoff_2.rst`).
 What remains open, in `signoff/pending` with its figure and the attempts
 on it:
 
-- the sign-off of the top of the head RTL: its closing ECO (leaf moves,
-  spacing rule and routing, then flavors), GDS, sign-off run, flat timing,
-  scan shift simulation of the final databases, four-state runs on the
-  final netlists and its hand-off views (`wdb_eco_2`: 126 markers
-  after detailed routing, one hold miss of 16 ps at FF, and no router
-  patch left in its database);
-- the top's own clock-tree limits: insertion 562.2 ps (limit 550; mean
-  523.8 ps) and local skew 62.0 ps (limit 50; 191 pairs over 50 ps, 161 of
-  them in the codebook store and between it and the register crossing),
-  both at the
-  master codebook SRAM's clock pin; skew 65.9 ps passes. They were 599.8
-  and 77.9 ps on `wdb_route_14`. Two nets of the tree are beyond any flavor
-  (`wdb_clock_2`): the codebook store's level-5 net runs around the column
-  of four SRAMs at the band's center (56 ps of wire, 170 ps of slew at SS),
-  and a repeater drives 117 um of wire to the west end's leaves. Four
-  attempts are on record (`wdb_cts_5`, `wdb_route_13`, `wdb_route_14`,
-  `wdb_route_15`); the next is a tree whose branches keep to one side of
-  the SRAM column, in a new layout. On `wdb_route_16` the balance left the
-  latest sink at 669.7 ps.
+- the sign-off of the top of the head RTL: the closing ECO of
+  `wdb_route_17`, its GDS, sign-off run, flat timing, the scan shift
+  simulation of the final databases, the four-state runs and clamp proof on
+  the final netlists, and its hand-off views;
+- the top's own clock-tree limits (insertion 550 ps, skew 100 ps, local
+  skew 50 ps): on `wdb_route_15` insertion 562.2 ps and local skew 62.0 ps
+  miss, at the master codebook SRAM's clock pin; on `wdb_route_17` before
+  its closing ECO, skew 121.6 ps and local skew 85.8 ps miss and insertion
+  (469.5 ps) passes. The closing ECO's balance and local-skew phases act on
+  both next.
 
 `make handoff` builds every view from the final databases. Its last run,
 `wdb_handoff_5` (37 views, check passes), is of `wdb_route_15` and the
@@ -185,8 +163,8 @@ and resized cells could not reroute the changed nets clean
 (`wdb_dec_eco_1` to `wdb_dec_eco_3`). The top has the same stage
 (`make wdb-eco`), and four more steps. First, a balance of the clock tree
 (`flow/wdb/clock_balance.tcl`) makes the highest tree cell of each late
-branch faster until no sink is later than 545 ps, keeping every sink after
-500 ps, then the clock phase runs. A port phase,
+branch faster until no sink is more than 20 ps after the sinks' mean,
+keeping every sink later than 25 ps before it, then the clock phase runs. A port phase,
 one corner and mode a session, brings the port registers of clk within
 40 ps of their mean by faster flavors of the clock buffers behind the late
 ones; the timing phase first makes the drivers of slew misses faster, and
