@@ -223,3 +223,16 @@ written. The closing ECO's route phase began on the flow's final database:
 its hook found the port registers of clk at a mean of 392.9 ps at SS with no
 leaf over 40 ps from it and moved no leaf, five drivers of slew misses went
 one flavor faster, and the spacing rule took four nets over 320 ps.
+
+A scratch trial of the ECO's balance and local-skew phases (``wdb_clock_3``)
+ran on a copy of the flow's final database with its SPEF, in a flow variant
+of its own, with the settings of ``make wdb-eco``. Flavor swaps change no
+wire, so that SPEF still holds. The balance took the latency from 347.9 to
+469.5 ps to 347.9 to 430.1 ps in nine rounds (49 tree cells faster, 5
+slower), and the local-skew phase made 9 clock cells faster. The own clock
+check on the result reads insertion 430.1 ps and skew 82.2 ps (both pass)
+and local skew 59.3 ps (limit 50, 62.0 on ``wdb_route_15``), between
+``u_split/bs_valid[3]``, which hangs alone on a far-sink buffer at the
+band's east end, and its neighbours ``u_split/bs_lane[6]`` and
+``u_cbstore/cb_lanes[14]``. The real closing ECO runs the same phases after
+its route phase; its figures replace these.

@@ -83,8 +83,9 @@ on it:
   skew 50 ps): on `wdb_route_15` insertion 562.2 ps and local skew 62.0 ps
   miss, at the master codebook SRAM's clock pin; on `wdb_route_17` before
   its closing ECO, skew 121.6 ps and local skew 85.8 ps miss and insertion
-  (469.5 ps) passes. The closing ECO's balance and local-skew phases act on
-  both next.
+  (469.5 ps) passes. A scratch trial of the closing ECO's balance and
+  local-skew phases on that database (`wdb_clock_3`) read insertion
+  430.1 ps, skew 82.2 ps and local skew 59.3 ps.
 
 `make handoff` builds every view from the final databases. Its last run,
 `wdb_handoff_5` (37 views, check passes), is of `wdb_route_15` and the
