@@ -228,7 +228,7 @@ A scratch trial of the ECO's balance and local-skew phases (``wdb_clock_3``)
 ran on a copy of the flow's final database with its SPEF, in a flow variant
 of its own, with the settings of ``make wdb-eco``. Flavor swaps change no
 wire, so that SPEF still holds. The balance took the latency from 347.9 to
-469.5 ps to 347.9 to 430.1 ps in nine rounds (49 tree cells faster, 5
+469.5 ps to 347.9 to 430.1 ps in nine rounds (50 tree cells faster, 5
 slower), and the local-skew phase made 9 clock cells faster. The own clock
 check on the result reads insertion 430.1 ps and skew 82.2 ps (both pass)
 and local skew 59.3 ps (limit 50, 62.0 on ``wdb_route_15``), between
