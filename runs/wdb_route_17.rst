@@ -236,3 +236,16 @@ and local skew 59.3 ps (limit 50, 62.0 on ``wdb_route_15``), between
 band's east end, and its neighbours ``u_split/bs_lane[6]`` and
 ``u_cbstore/cb_lanes[14]``. The real closing ECO runs the same phases after
 its route phase; its figures replace these.
+
+The route phase met DRT-1231 on an untouched pin
+(``u_cbstore/g_book[13].g_len[11].count_q[2]/SE``), took the wires off its
+net (``net8318``) and routed again. Its first round ended after 65 passes
+with 172 markers on 49 nets, where the flow's detailed route had left one:
+79 M7 and 28 M6 spacing markers and 8 M6 shorts, most of them in the middle
+channel and over the middle partitions (x = 225 to 300 um, y = 150 to
+350 um), on the strip-to-band wires and the strip's clock riser among
+others. The phase held M7 clear over ``u_dec1``'s M6 obstruction at the
+channel's west edge (x = 243.4 to 244.5 um, y = 270.3 to 307.0 um) for the
+one M6 short it routed again, which takes M7 tracks from the channel's
+wires; that this caused the markers is a reading of where they lie, not a
+tested cause. The second round had begun when this record was written.
