@@ -92,3 +92,4 @@ wdb_cts_7,wdb,cts,-15.0,-8329.1,10.0,,,,,412082c,"trial as wdb_cts_6 with one ro
 wdb_dec_signoff_17,wdb_dec,signoff,39.5,,4.1,,0,6389,39814,412082c,"partition rebuilt from an empty build folder on a new machine at 8 threads (RTL, constraints and flow unchanged): detailed routing 0 violations, closing ECO the same 36 flavor swaps (setup +39.48 ps, hold +4.14 ps); SIGNOFF PASS (28 passed), figures equal to wdb_dec_signoff_16; own checks pass (local skew 43.9 ps); scan shift simulation of the final database 4 of 4 chains"
 wdb_route_17,wdb,route,5.7,0.0,-29.2,0,1,8388,57766,db5f8c2,"top of the RTL at 4964d1e laid out from synthesis with clk on the south edge and one tree each side of the SRAM column (make wdb-final, 8 threads): tree step band 450.6/452.6 ps, strip 425.3 ps, partition pins 223.3 to 231.8 ps, 1,795 hold buffers; GRT no overflow, setup -21.92 ps (TNS -75.4), 539 hold buffers, 0 slew pins after the second repair; DRT 1 M6 short at u_dec1's east edge after 50 passes (1 h 20 min, 29.6 GB); final report setup +5.72 ps, hold -29.24 ps at FF (in_tdata into the slice, two-corner reference), 7 slew misses (0.468 ns); own clock check before the ECO: insertion 469.5 ps (mean 392.2), skew 121.6 ps, local skew 85.8 ps"
 wdb_clock_3,wdb,eco,,,,,,,,5838ec1,"scratch trial of the closing ECO's balance and local-skew phases on a copy of wdb_route_17's final database and SPEF (flow variant baltrial, settings of make wdb-eco): balance 347.9-469.5 to 347.9-430.1 ps in 9 rounds, clock phase 9 cells faster, 35 pairs left over 44 ps; own clock check: insertion 430.1 ps, skew 82.2 ps, local skew 59.3 ps (u_split/bs_valid[3] on a far-sink buffer at the east end)"
+wdb_eco_5,wdb,eco,5.1,,-19.3,,172,8388,57766,828f4a8,"closing ECO of wdb_route_17 (make wdb-gds, 8 threads): hook moved no leaf (port registers within 40 ps); spacing rule on 4 nets; route phase DRT-1231 on net8318 (handled), round 1 and round 2 each ended with 172 markers on 49 nets (79 M7 and 28 M6 spacing, 8 M6 shorts, middle channel), where the flow's route left 1; balance 348.2-469.7 to 348.2-430.2 ps; local skew 59.3 ps; port registers 26.0/26.9/29.5 ps at SS/TT/FF, 26.0 in mode off; timing 276 cells slower for hold, 93 endpoints left; final report setup +5.08 ps, hold -19.33 ps at FF (in_tdata into the slice, two-corner reference), 1 slew miss (0.368 ns); own clock check insertion 430.2 ps, skew 82.0 ps, local skew 59.3 ps; GDS written; not a sign-off database"

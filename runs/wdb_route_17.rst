@@ -248,4 +248,41 @@ others. The phase held M7 clear over ``u_dec1``'s M6 obstruction at the
 channel's west edge (x = 243.4 to 244.5 um, y = 270.3 to 307.0 um) for the
 one M6 short it routed again, which takes M7 tracks from the channel's
 wires; that this caused the markers is a reading of where they lie, not a
-tested cause. The second round had begun when this record was written.
+tested cause. The second round routed those 49 nets again and ended with
+the same 172 markers.
+
+Closing ECO (wdb_eco_5)
+=======================
+
+The phases after the route phase ran on its database (``make wdb-gds``, 8
+threads), and the GDS was written. It is not a sign-off database, since the
+route phase left 172 markers.
+
+.. list-table:: wdb_route_17's ECO by phase
+   :header-rows: 1
+
+   * - Phase
+     - Result
+   * - balance (SS, functional mode)
+     - mean 392.3 ps, window 367.3 to 412.3 ps; 348.2 to 469.7 ps to
+       348.2 to 430.2 ps in nine rounds, one sink left over the window
+       (``u_split/bs_valid[3]``)
+   * - clock (SS, functional mode)
+     - local skew 59.3 ps, 169 pairs over 44 ps; 10 clock cells faster, 35
+       pairs left
+   * - port, func SS, TT, FF and off SS
+     - port registers of clk within 26.0, 26.9 and 29.5 ps of their mean at
+       SS, TT and FF and 26.0 ps in mode off (limit 50); no swap
+   * - timing (SS and FF)
+     - setup +5.08 ps, no swap; hold: 147 endpoints missing, 276 cells one
+       flavor slower, 93 left with no cell to swap; one slew pin left
+       (``wire6539/A``)
+   * - final report
+     - setup +5.08 ps, hold -19.33 ps at FF (``in_tdata[255]`` into the
+       slice, against the two-corner reference register), one slew miss
+       (``wire6539/A``, 0.368 ns)
+
+The own checks on the ECO's final database and SPEF read insertion
+430.2 ps and skew 82.0 ps (pass) and local skew 59.3 ps (limit 50), as the
+scratch trial did, with SLVT 13.1%. Next: the route phase's markers in the
+middle channel, then sign-off of the result.

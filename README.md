@@ -25,8 +25,9 @@ has reached the partitions' units (table of changes below). The block at the
 head RTL is **not signed off**. Its top is laid out anew as `wdb_route_17`
 (`runs/wdb_route_17.rst`), with `clk` moved to the south edge between the
 pins of columns 7 and 8 and one clock tree on each side of the band's SRAM
-column, so that no branch of the tree crosses the column. Its closing ECO,
-GDS and sign-off run have not finished yet. Until they pass, the top's
+column, so that no branch of the tree crosses the column. Its closing ECO
+(`wdb_eco_5`) ran to GDS but its route phase left 172 routing markers in
+the middle channel, so no sign-off run was made. Until one passes, the top's
 figures in the table are those of `wdb_route_15`, the layout of the RTL
 before `4964d1e`, with `clk` on the west edge. The clock pin's move
 changes the block's boundary against release 1.0: a tile clock tree built
@@ -83,9 +84,8 @@ on it:
   skew 50 ps): on `wdb_route_15` insertion 562.2 ps and local skew 62.0 ps
   miss, at the master codebook SRAM's clock pin; on `wdb_route_17` before
   its closing ECO, skew 121.6 ps and local skew 85.8 ps miss and insertion
-  (469.5 ps) passes. A scratch trial of the closing ECO's balance and
-  local-skew phases on that database (`wdb_clock_3`) read insertion
-  430.1 ps, skew 82.2 ps and local skew 59.3 ps.
+  (469.5 ps) passes. After its closing ECO (`wdb_eco_5`) insertion 430.2
+  ps and skew 82.0 ps pass and local skew 59.3 ps misses.
 
 `make handoff` builds every view from the final databases. Its last run,
 `wdb_handoff_5` (37 views, check passes), is of `wdb_route_15` and the
